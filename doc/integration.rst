@@ -169,8 +169,11 @@ Power
 
 The block has one supply pair, VDD and VSS, on M8 and M9 straps. We assume bumps at a 50 um pitch for
 each rail, with VDD and VSS offset by 25 um, and the block takes its supply at the M9 straps under
-them. The specification's static drop limit is 3% on each rail, measured from those feed points, so
-the chip-level drop to the bumps must be budgeted on top of it.
+them. The bump grid is anchored on the M9 strap pair nearest the die's vertical centre line, with a
+VDD row on the die's horizontal centre line, which gives 15 VDD and 12 VSS bumps with 16 um pads over
+the block. The chip's bump map must match it. The specification's static drop limit is 3% on each
+rail, measured from those feed points, so the chip-level drop to the bumps must be budgeted on top of
+it.
 
 The macros are charged at these estimates.
 
@@ -190,9 +193,8 @@ measured yet.
 Outline and pins
 ----------------
 
-The block is a rectangle 1.5 times taller than wide. The plan estimated about 130 x 195 um of core,
-and trial synthesis points to about 147 x 220 um. The outline is fixed at RTL freeze from the
-synthesis of that time and will not change after that.
+The block is a rectangle 1.5 times taller than wide. The outline was fixed at RTL freeze: the die is
+158.274 x 235.170 um and the core 153.954 x 230.850 um, 2.16 um in from each die edge.
 
 ======  =======  ========================================================================
 Edge    Layer    Pins, in order

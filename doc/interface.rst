@@ -400,7 +400,7 @@ Registers
 
 The registers are 32 bits wide at byte addresses on ``cfg_awaddr`` and ``cfg_araddr``. Address bits 1:0
 are ignored, and so are ``cfg_awprot`` and ``cfg_arprot``. Bits not listed read 0. With ``REGIONS`` at
-16, region indices 16 to 31 are not mapped, and neither are offsets 0x14 to 0x1C inside each region's
+8, region indices 8 to 31 are not mapped, and neither are offsets 0x14 to 0x1C inside each region's
 slot of 0x20 bytes. An access is answered SLVERR, and changes nothing, in these cases.
 
 * The address is not mapped. A read of it returns 0.

@@ -296,6 +296,17 @@ inserts and stitches the chains.
 
 The ``shift`` mode is timed at 10 ns with 4.0 ns of input and output delay on all ports.
 
+In shift, ``scan_en`` opens every clock gate, the divider gate too, so all 16 chains shift on every
+rising edge of ``clk`` and ``cfg_clk`` equals ``clk``. ``test_mode`` is held at 1. Every scan stage
+inverts (SDFHx1 has only QN) and no inverter sits between stages, so ``scan_out[i]`` is ``scan_in[i]``
+delayed by the chain length and inverted when the length is odd. The chain lengths are those of the
+flow's chain list. A project script flushes a pattern through all 16 chains of the final netlist in
+Icarus and compares every output bit.
+
+In the ``func`` mode the scan ports of chains 0 to 14 are budgeted against ``core_clk`` and those of
+chain 15, which holds only ``cfg_clk`` flops, against ``cfg_clk``. Against ``core_clk`` the later
+arrival of the divided clock left no delay on ``scan_in[15]`` that met hold at FF and setup at SS.
+
 Clock gates are coarse, some tens of them, each on a bank of 64 flops or more, such as the 256-bit
 data stages, the skid registers, the region registers and the per-tag state.
 
@@ -386,10 +397,12 @@ plan sets ``REGIONS`` after the first synthesis to the value nearest 50,000 cell
 cells and 18,500 um2 including the macros, which is still 8% below the specification's ceiling of
 100,000 cells.
 
-The trial area is 18,042 um2 including the macros, so the standard cells take 11,462 um2. At 56%
-utilization the core would be 18,042 / 0.56 = 32,218 um2, which is about 147 um wide and 220 um tall.
-The outline is fixed at RTL freeze from the synthesized netlist, with each flop counted at the size of
-its scan flop. A larger outline only widens the channels of the floorplan below.
+The RTL is frozen. The outline was fixed at freeze from the synthesized netlist, with each flop
+counted at the size of its scan flop: 13,328 um2 of standard cells and 6,578 um2 of macros give
+35,547 um2 of core at 56% utilization. At 1.5 to 1, snapped to whole sites and rows, the core is
+153.954 x 230.850 um and the die, with a 2.16 um margin on each side, 158.274 x 235.170 um
+(37,221 um2). After freeze an RTL change needs a reason from a report, a review finding or a failing
+test, and the outline stays as it is.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -512,9 +525,16 @@ Power grid
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6
 straps at a pitch that leaves most tracks to signals, and M8 and M9 straps fed at the chip bump sites,
-which sign-off reads as the power sources. We assume bumps at a 50 um pitch for each rail, with VDD and
-VSS offset by 25 um, and a feed point on the M9 strap under each bump. The 130 x 195 um core then has
-about a dozen feeds a rail. The macros connect through their M4 supply pins to the M5 straps above
+which sign-off reads as the power sources. The M7 to M9 strap pairs are centred on the core.
+
+Static drop is analysed with feed points at assumed bump sites: one bump every 50 um per rail, VSS
+bumps offset 25 um from VDD in x and y, and 16 um square pads. A VDD bump column lies midway between
+the VDD and VSS M9 straps nearest the die's vertical centre line, and a VDD bump row lies on the die's
+horizontal centre line. Every bump whose pad lies wholly inside the die feeds its own rail's M9 strap
+at five points 3.2 um apart along the strap's centre line under the pad. This gives 15 VDD and 12 VSS
+bumps on the frozen outline. A project script derives the points from the power grid of the
+database. The chip must place the block so that its bump columns fall midway between a VDD and a VSS
+M9 strap. The macros connect through their M4 supply pins to the M5 straps above
 them, and are charged at the powers in `Memories`_. Static drop must stay within 3% on each rail.
 
 Verification
@@ -680,4 +700,5 @@ These are known and not yet closed.
   the head of its ID waits for at most 132 other B releases.
 * A high-half granule write commits whatever low half is staged (design review S-4).
 * ``ssf_rob`` and ``ssf_bresp`` carry the same round-robin search tree as separate code.
-* The scan flush simulation through all 16 chains is planned and not yet written.
+* The scan flush simulation covers shift only. Capture cycles are left to timing in the ``shift``
+  mode, and the simulation uses zero-delay RVT models for every threshold voltage.

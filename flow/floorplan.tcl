@@ -29,25 +29,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-set utilization 0.56
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "Cells %.1f um2 (%d scan flops), macros %.1f um2, core %.1f um2 at %.0f%%" \
-  $cell_area $flop_count $macro_area $core_area [expr {100 * $utilization}]]
-
 # Core and die
-# The core is 1.5 times taller than wide and snapped to whole sites and rows.
-# The margin is a multiple of both the site grid and the M2 track pattern.
-set site_width 0.054
-set row_height 0.27
+# The outline was fixed at RTL freeze: 56% utilization of the frozen netlist,
+# with every flop counted as its scan flop, at 1.5 to 1 and snapped to whole
+# sites and rows. The margin is a multiple of both the site grid and the M2
+# track pattern.
+set core_width 153.954
+set core_height 230.850
 set margin_x 2.16
 set margin_y 2.16
-
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($aspect * $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "Cells %.1f um2 (%d scan flops), macros %.1f um2, utilization %.1f%% of the fixed core" \
+  $cell_area $flop_count $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
