@@ -8,7 +8,9 @@ export FLOW_HOME FLOW_BUILD
 export PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_HOME)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))
-OPENROAD = openroad -threads 4 -no_init -exit
+# Each stage runs at a fixed thread count so that its results repeat.
+OPENROAD_THREADS = 4
+OPENROAD = openroad -threads $(OPENROAD_THREADS) -no_init -exit
 
 FLOW_SOURCES = flow/load.tcl $(wildcard constraints/*.sdc)
 
@@ -26,7 +28,7 @@ synth: $(FLOW_BUILD)/1_synth.odb
 define flow_stage
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb flow/$(3).tcl $(FLOW_SOURCES)
 	mkdir -p $(FLOW_LOGS)
-	$(OPENROAD) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -20 $(FLOW_LOGS)/$(1).log; false)
+	$$(OPENROAD) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -20 $(FLOW_LOGS)/$(1).log; false)
 endef
 
 $(eval $(call flow_stage,2_1_floorplan,1_synth,floorplan))

@@ -15,8 +15,19 @@ foreach port {scan_en test_mode} {
     -buffer_name input_$port -net_name ${port}_buffered
 }
 
+# Tie cells
+# Synthesis leaves one TIEHI and one TIELO for the whole block, and the TIEHI
+# alone drives over 800 pins. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+
 # Electrical repair
+# scan_en is held low by case analysis, and repair_design leaves such a net
+# alone, which left every scan flop on one unbuffered net. It is freed for
+# this repair so that it gets a buffer tree, then held again.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 estimate_parasitics -placement
