@@ -9,19 +9,20 @@ KLAYOUT ?= klayout
 $(eval $(call flow_stage,4_cts,3_place,cts))
 $(eval $(call flow_stage,5_1_grt,4_cts,route))
 $(eval $(call flow_stage,5_2_route,5_1_grt,detail_route))
-$(eval $(call flow_stage,6_final,5_2_route,finish))
-
-$(FLOW_BUILD)/eco/6_final.odb: $(FLOW_BUILD)/6_final.odb flow/eco.tcl $(FLOW_SOURCES)
-	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/eco
-	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; false)
+$(eval $(call flow_stage,5_3_eco,5_2_route,eco))
+$(eval $(call flow_stage,6_final,5_3_eco,finish))
 
 $(FLOW_BUILD)/6_final.def $(VIEWS)/ssf_slow.spef $(VIEWS)/ssf_fast.spef $(VIEWS)/ssf.v $(VIEWS)/ssf.lef: $(FLOW_BUILD)/6_final.odb
-$(FLOW_BUILD)/eco/6_final.def: $(FLOW_BUILD)/eco/6_final.odb
+
+# Detailed routing is most of the run time, and it and the ECO stage run at
+# eight threads.
+$(FLOW_BUILD)/5_2_route.odb: private OPENROAD_THREADS = 8
+$(FLOW_BUILD)/5_3_eco.odb: private OPENROAD_THREADS = 8
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-finish: $(FLOW_BUILD)/6_final.gds
-eco: $(FLOW_BUILD)/eco/6_final.gds
+eco: $(FLOW_BUILD)/5_3_eco.odb
+finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png
 
 # GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF, so
@@ -46,7 +47,10 @@ $(1)/6_final.gds: $(1)/6_final.def $(1)/klayout.lyt
 endef
 
 $(eval $(call stream_gds,$(FLOW_BUILD)))
-$(eval $(call stream_gds,$(FLOW_BUILD)/eco))
+
+# Picture of the routed block
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $@ routed > /dev/null
 
 # Timing models, one corner per session
 $(VIEWS)/ssf_func_model.sdc: constraints/ssf_func.sdc
@@ -66,8 +70,15 @@ views: $(FLOW_BUILD)/6_final.gds $(VIEWS)/ssf.lef $(VIEWS)/ssf.v $(VIEWS)/ssf_sl
 # Clock tree and cell mix of a stage (CHECK_STAGE), per corner
 CHECK_STAGE ?= 6_final
 check-clock: $(FLOW_BUILD)/$(CHECK_STAGE).odb
-	SSF_DB=$< SSF_CORNER=SS SSF_SPEF=$(if $(filter 6_final,$(CHECK_STAGE)),$(VIEWS)/ssf_slow.spef) \
-	  $(OPENROAD) scripts/clock_groups.tcl
-	SSF_DB=$< SSF_CORNER=FF SSF_SPEF=$(if $(filter 6_final,$(CHECK_STAGE)),$(VIEWS)/ssf_fast.spef) \
-	  $(OPENROAD) scripts/clock_groups.tcl
-	SSF_DB=$< $(OPENROAD) scripts/cell_mix.tcl
+	status=0; \
+	for corner in SS:slow FF:fast; do \
+	  SSF_DB=$< SSF_CORNER=$${corner%:*} SSF_SPEF=$(if $(filter 6_final,$(CHECK_STAGE)),$(VIEWS)/ssf_$${corner#*:}.spef) \
+	    $(OPENROAD) scripts/clock_groups.tcl || status=1; \
+	done; \
+	SSF_DB=$< $(OPENROAD) scripts/cell_mix.tcl || status=1; \
+	exit $$status
+
+# Bump feed points for the drop analysis, from the power grid
+signoff/ssf_power.toml: $(FLOW_BUILD)/2_4_pdn.odb scripts/power_sources.tcl
+	SSF_DB=$< $(OPENROAD) scripts/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/power_sources.log; false)

@@ -34,3 +34,19 @@ if {![design_is_routed]} {
 
 write_db $build_dir/5_2_route.odb
 report_design_area
+
+# Parasitics for the ECO stage
+# Extraction drops the router's patches, so it comes after the database is
+# written. ASAP7 has one extraction rule set for both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/reports/5_2_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/reports/5_2_route.spef
+}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "%s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}

@@ -2,21 +2,16 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-read_stage 6_final
+read_stage 5_2_route
 
 set block [ord::get_db_block]
 
-# Parasitics
-# SSF_SPEF_SLOW and SSF_SPEF_FAST name the sign-off extraction of each corner.
-# Without them the block's own extraction from the finish stage is read.
+# Parasitics of the routed block
+# The detailed route stage extracts them after writing its database, since
+# extraction drops the router's patches. ASAP7 has one extraction rule set,
+# so both corners read the same file.
 foreach corner {slow fast} {
-  set variable SSF_SPEF_[string toupper $corner]
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    set spef $::env($variable)
-  } else {
-    set spef $build_dir/views/ssf_$corner.spef
-  }
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $build_dir/reports/5_2_route.spef
 }
 
 proc report_corners {label} {
@@ -27,7 +22,10 @@ proc report_corners {label} {
       [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
   }
 }
+
 report_corners before
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
 # Cells as routed
 set masters_before [dict create]
@@ -35,7 +33,7 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
+set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
 # Repair
@@ -44,7 +42,7 @@ global_route -start_incremental
 # the clock tree stage, scan_en is free only for hold repair.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_pin_swap
 set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move in legalization
@@ -85,30 +83,24 @@ foreach inst $changed {
 puts "ECO: [llength $changed] new or resized cells, $rerouted nets to route again"
 
 global_route -end_incremental
-file mkdir $build_dir/reports
-set_routing_layers -signal M2-M7 -clock M5-M7
+global_connect
 detailed_route \
-  -output_drc $build_dir/reports/eco_route_drc.rpt \
+  -output_drc $build_dir/reports/5_3_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
 
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+if {![design_is_routed]} {
+  error "design has unrouted nets after the ECO"
 }
-filler_placement $fillers
-check_placement
-global_connect
-
-file mkdir $build_dir/eco
-write_db $build_dir/eco/6_final.odb
-write_def $build_dir/eco/6_final.def
+write_db $build_dir/5_3_eco.odb
 
 # Timing after the round, from a fresh extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/ssf.spef
+write_spef $build_dir/reports/5_3_eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco/ssf.spef
+  read_spef -corner $corner $build_dir/reports/5_3_eco.spef
 }
 report_corners after
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast

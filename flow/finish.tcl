@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-read_stage 5_2_route
+read_stage 5_3_eco
 
 # Fill
 # Decaps are left out, because after routing they can break spacing to the wires.

@@ -1,4 +1,4 @@
-"""Picture of a placed ssf block: standard cells, macros, pin channels and pins."""
+"""Picture of a placed or routed ssf block: cells, macros, pin channels, pins and wires."""
 
 import glob
 import os
@@ -9,6 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image_file = sys.argv[1:3]
+routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macros = ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"]
 
@@ -21,8 +22,9 @@ config.lef_files = (
     + [os.path.join(platform, "lef", macro + ".lef") for macro in macros]
 )
 config.produce_blockages = True
-config.produce_routing = False
-config.produce_special_routing = False
+config.produce_routing = routed
+config.produce_special_routing = routed
+config.special_routing_suffix = ".SPNET"
 config.produce_via_geometry = False
 config.produce_obstructions = False
 
@@ -41,7 +43,9 @@ for lef in config.lef_files:
 picture = db.Layout()
 picture.dbu = placed.dbu
 picture_top = picture.create_cell(top.name)
-layers = {name: picture.layer(index, 0) for index, name in enumerate(["outline", "cells", "macros", "blockages", "pins"])}
+wire_layers = ["M2", "M3", "M4", "M5", "M6", "M7", "M8.SPNET", "M9.SPNET"]
+names = ["outline", "cells", "macros", "blockages"] + wire_layers + ["pins"]
+layers = {name: picture.layer(index, 0) for index, name in enumerate(names)}
 
 picture_top.shapes(layers["outline"]).insert(top.bbox())
 cells = db.Region()
@@ -59,8 +63,10 @@ for info in placed.layer_infos():
     index = placed.layer(info)
     if info.name.endswith(".PIN") and info.name not in ("M8.PIN", "M9.PIN"):
         picture_top.shapes(layers["pins"]).insert(db.Region(top.shapes(index)).sized(400))
-    elif info.name == "PLACEMENT_BLK":
+    elif info.name == "PLACEMENT_BLK" and not routed:
         picture_top.shapes(layers["blockages"]).insert(db.Region(top.shapes(index)))
+    elif info.name in wire_layers:
+        picture_top.shapes(layers[info.name]).insert(db.Region(top.shapes(index)))
 
 # Drawing
 view = lay.LayoutView()
@@ -71,11 +77,19 @@ styles = {
     "cells": (0x909090, 0xB8B8B8, 0),
     "macros": (0x1F4E9A, 0x3C78D8, 0),
     "blockages": (0xE69138, 0xF6B26B, 0),
+    "M2": (0x6AA84F, 0x6AA84F, 2),
+    "M3": (0xE69138, 0xE69138, 2),
+    "M4": (0x3D85C6, 0x3D85C6, 2),
+    "M5": (0xA64D79, 0xA64D79, 2),
+    "M6": (0x45818E, 0x45818E, 2),
+    "M7": (0xBF9000, 0xBF9000, 2),
+    "M8.SPNET": (0x999999, 0x999999, 3),
+    "M9.SPNET": (0x666666, 0x666666, 3),
     "pins": (0xCC0000, 0xCC0000, 0),
 }
 for name, (frame, fill, dither) in styles.items():
     properties = lay.LayerPropertiesNode()
-    properties.source = "%d/0" % list(layers).index(name)
+    properties.source = "%d/0" % names.index(name)
     properties.frame_color = frame
     properties.fill_color = fill
     properties.dither_pattern = dither
