@@ -33,14 +33,32 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-set_routing_layers -signal M2-M7 -clock M5-M7
-global_route -start_incremental
+# Parasitics of new nets
+# Repair estimates the nets it changes from placement. While the routed
+# block's guides are loaded it builds them from global routes instead, and
+# stopped with RSZ-0074 (a route that reached one pin of two) or crashed in
+# the global router's callback, so the guides are cleared first. The
+# extraction is read again on top, so every other net keeps it.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/reports/5_2_route.spef
+}
 
 # Repair
 # Buffer removal and pin swaps are left out, because they rewire nets
 # without a new or resized cell that would mark them for routing. As in
 # the clock tree stage, scan_en is free only for hold repair.
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_last_gasp
+# Run 6 routed its ECO 15 ps slower than the placement estimate of the
+# changed nets, and setup repair keeps that much margin.
+repair_design
+repair_timing -setup -setup_margin 15 -skip_buffer_removal -skip_pin_swap -skip_last_gasp
+# The shift mode budgets the cfg_* inputs against core_clk, whose mean
+# arrival is earlier than that of cfg_clk, so hold repair sees them against
+# both clocks.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay [get_ports -filter "direction == input" cfg_*]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_pin_swap
 set_case_analysis 0 [get_ports scan_en]
@@ -64,30 +82,32 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net on a changed cell are removed, so that the router
-# builds them afresh.
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+puts "ECO: [llength $changed] new or resized cells"
+
+# Routing
+# An incremental route of the changed nets stopped with DRT-1231 on a pin of
+# an untouched net (run 5), and another left 299 violations in a crowded
+# patch of M2 after 64 passes (run 6), where the full route of the same
+# block had cleared in seven. Every signal wire is therefore removed and the
+# block is routed again in full from a fresh global route.
+if {[llength $changed] > 0} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
   }
-}
-puts "ECO: [llength $changed] new or resized cells, $rerouted nets to route again"
+  puts "ECO: wires of $removed nets removed"
 
-global_route -end_incremental
-global_connect
-detailed_route \
-  -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+  global_connect
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  global_route -congestion_iterations 100
+  detailed_route \
+    -output_drc $build_dir/reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
 
 if {![design_is_routed]} {
   error "design has unrouted nets after the ECO"

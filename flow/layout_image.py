@@ -43,7 +43,8 @@ for lef in config.lef_files:
 picture = db.Layout()
 picture.dbu = placed.dbu
 picture_top = picture.create_cell(top.name)
-wire_layers = ["M2", "M3", "M4", "M5", "M6", "M7", "M8.SPNET", "M9.SPNET"]
+# Only M5 to M7 are drawn, since the dense lower layers hide everything else.
+wire_layers = ["M5", "M6", "M7", "M8", "M9"]
 names = ["outline", "cells", "macros", "blockages"] + wire_layers + ["pins"]
 layers = {name: picture.layer(index, 0) for index, name in enumerate(names)}
 
@@ -65,8 +66,13 @@ for info in placed.layer_infos():
         picture_top.shapes(layers["pins"]).insert(db.Region(top.shapes(index)).sized(400))
     elif info.name == "PLACEMENT_BLK" and not routed:
         picture_top.shapes(layers["blockages"]).insert(db.Region(top.shapes(index)))
-    elif info.name in wire_layers:
-        picture_top.shapes(layers[info.name]).insert(db.Region(top.shapes(index)))
+    else:
+        # Wires and straps of one layer come merged, named like "M5;M5.SPNET"
+        for token in info.name.split(";"):
+            name = token.replace(".SPNET", "")
+            if routed and name in wire_layers:
+                picture_top.shapes(layers[name]).insert(db.Region(top.shapes(index)))
+                break
 
 # Drawing
 view = lay.LayoutView()
@@ -77,14 +83,11 @@ styles = {
     "cells": (0x909090, 0xB8B8B8, 0),
     "macros": (0x1F4E9A, 0x3C78D8, 0),
     "blockages": (0xE69138, 0xF6B26B, 0),
-    "M2": (0x6AA84F, 0x6AA84F, 2),
-    "M3": (0xE69138, 0xE69138, 2),
-    "M4": (0x3D85C6, 0x3D85C6, 2),
     "M5": (0xA64D79, 0xA64D79, 2),
     "M6": (0x45818E, 0x45818E, 2),
     "M7": (0xBF9000, 0xBF9000, 2),
-    "M8.SPNET": (0x999999, 0x999999, 3),
-    "M9.SPNET": (0x666666, 0x666666, 3),
+    "M8": (0x999999, 0x999999, 3),
+    "M9": (0x666666, 0x666666, 3),
     "pins": (0xCC0000, 0xCC0000, 0),
 }
 for name, (frame, fill, dither) in styles.items():

@@ -33,24 +33,28 @@ global_route -congestion_iterations 100 \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
 # Repair with routed parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-
-# scan_en is freed for hold repair only, as in the clock tree stage.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-
-# Route again after repair
 # Incremental global routing stopped in repair with GRT-0229 (an edge usage
-# that wrapped below zero), so the whole block is routed again instead.
-global_route -congestion_iterations 100 \
-  -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt -verbose
+# that wrapped below zero), so the whole block is routed again after each
+# repair. In run 6 one round left rp_bready 149 ps short, because the new
+# route of its input buffer's net was much longer, so a second round repairs
+# what the first route changed.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  repair_design
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+
+  # scan_en is freed for hold repair only, as in the clock tree stage.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+
+  global_route -congestion_iterations 100 \
+    -congestion_report_file $build_dir/reports/5_1_congestion_repair_$round.rpt -verbose
+}
 
 check_placement -verbose
 global_connect
