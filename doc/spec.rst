@@ -517,7 +517,9 @@ insertion to core sinks             350 ps
 insertion through the divider       420 ps
 ==================================  ===========
 
-Clock nets use M5 and above, with a double-width, double-spacing rule on the trunks. Insertion and
+Clock nets use M5 to M7. The trunks have a non-default rule of double spacing and the next legal
+width above the minimum (0.12 um on M5, 0.16 um on M6 and M7), because these layers allow no
+double-width wire. Insertion and
 skew are reported per sink group (flops, SRAM pins, divided domain) by a project script.
 
 Power grid
@@ -700,5 +702,8 @@ These are known and not yet closed.
   the head of its ID waits for at most 132 other B releases.
 * A high-half granule write commits whatever low half is staged (design review S-4).
 * ``ssf_rob`` and ``ssf_bresp`` carry the same round-robin search tree as separate code.
+* The first full pass is not signed off. Setup and hold after the ECO, clock skew and port skew,
+  clock-pin slew on one pin and static drop miss their limits, each listed with its figure in the
+  sign-off pending list and in the run record of the first full pass.
 * The scan flush simulation covers shift only. Capture cycles are left to timing in the ``shift``
   mode, and the simulation uses zero-delay RVT models for every threshold voltage.

@@ -56,6 +56,34 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 213 (detailed-route trial, stopped)
      - 86,732 cells, 8,217 hold buffers (4.27%)
 
+   * - 5
+     - stale netlist from before ae57039 (``REGIONS`` = 16)
+     - detailed route; ECO trial stopped
+     - -4.5
+     - -10.6
+     - -16.8 (FF)
+     - 0
+     - 0 (router)
+     - 89,342 cells after placement, 60% at global route
+   * - 6
+     - frozen RTL, dbdf979 onwards
+     - GDS, sign-off (incremental ECO route)
+     - -13.9
+     - -190
+     - -1.4 (FF)
+     - 0
+     - 299 (router after ECO)
+     - 92,382 cells placed, 61% at global route
+   * - 7
+     - run 6 to detailed route, ECO of 03a13ea
+     - GDS, whole sign-off
+     - -26.6
+     - -572
+     - -8.8 (FF), -11.6 (shift FF)
+     - 0
+     - 0 (router and deck)
+     - 14,808 um2 of cells, 105,016 placed cells, 60.7%
+
 Records
 -------
 
@@ -67,3 +95,5 @@ Records
    mutants
    trial_placement
    clock_tree_trial
+   routing_trial
+   first_full_pass

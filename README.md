@@ -6,43 +6,59 @@ table, and sends accepted requests to the mesh under a new tag. Rejected request
 OKAY write response, and every response leaves in request order for its AXI ID. The block is one flat
 ASAP7 level at 1.1 GHz with 18 SRAM macros and about 91,000 standard cells.
 
-<img src="runs/ssf_placed.png" width="240" alt="placed ssf block: tables along the north edge, reorder buffer south-west, write buffer east">
+<img src="runs/ssf_routed.png" width="240" alt="routed ssf block: tables along the north edge, reorder buffer south-west, write buffer east, M5 to M9 wiring">
 
-The picture is run 3 after placement (commit 9bbfa8a): the stream and granule tables along the north
-edge, the reorder buffer in two columns in the south-west, the write buffer along the east edge, and
-the pin channels in orange.
+The picture is run 7 after the ECO stage (commit 03a13ea): macros in blue, M5 to M7 signal and
+clock wiring over the cells, and the M8 and M9 straps. The stream and granule tables sit along the
+north edge, the reorder buffer in two columns in the south-west and the write buffer along the east
+edge.
 
 ## Status
 
-The block is placed at 0.909 ns with setup met at SS. It is **not signed off**: a first trial of the
-clock tree and global route (run 4) showed faults that are listed in its record, and detailed
-routing, GDS and the full sign-off run have not been completed, so every target that needs them is
-open. The RTL is not frozen.
+The RTL is frozen (dbdf979), and the outline is fixed at a die of 158.274 x 235.170 um (37,221 um2)
+and a core of 153.954 x 230.850 um. The first full pass reached a routed, filled GDS with no router
+violation, and the whole sign-off ran on it in both modes at SS, TT and FF. The block is **not signed
+off**: `signoff run signoff/ssf.toml` ends SIGNOFF OPEN, and every miss stands in
+`signoff/pending` with its figure. The misses are timing after the ECO's full re-route, clock-pin
+slew and port skew, static IR drop, and the project's own clock-tree targets. Their causes and next
+steps are in `runs/first_full_pass.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS, func | met | +0.7 ps after placement, ideal clock | run 3, 9bbfa8a |
-| Setup and hold, both modes, SS and FF, 5% OCV | met | not measured (no routed layout) | |
-| Core skew at flops | 80 ps or less | not measured (no clock tree) | |
-| Insertion, core and through the divider | 350 ps, 420 ps | not measured (no clock tree) | |
-| Hold buffers | under 10% of cell area | 4.27% at global route, trial only | run 4, 7252921 |
-| SLVT share | 28% of cells or less | 7.5% after placement | run 3, 9bbfa8a |
-| Utilization, outline | 56% at 1.5:1 | 56.7%, core 153.954 x 230.850 um | run 3, 9bbfa8a |
-| Static IR drop | 3% per rail | not measured | |
-| Accept to mesh issue | 6 cycles or fewer | 6 | bench `latency`, 4f8f2ce |
-| Rejected read to first zero beat | 6 cycles or fewer | 6 | bench `latency`, 4f8f2ce |
-| Mesh read beat to root port | 5 cycles or fewer | 3 | bench `latency`, 4f8f2ce |
-| Read throughput | 32 GB/s or more | 33.96 GB/s | bench `workload`, 4f8f2ce |
-| Write throughput | 32 GB/s or more | 33.64 GB/s | bench `workload`, 4f8f2ce |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 4f8f2ce |
-| Coverage | 90% lines and branches | 99.7%, 99.2% | `signoff --only coverage`, 4f8f2ce |
+| Setup, func, SS, 5% OCV | met | -26.6 ps, 40 endpoints (TT +100 ps, FF +146 ps) | run 7, 03a13ea |
+| Hold, func and shift, FF | met | -8.8 ps func, -11.6 ps shift (SS -6.9 ps, TT -7.6 ps in shift) | run 7, 03a13ea |
+| Router and DRC deck | clean | 0 router violations; deck clean (0 judged markers) | run 7, 03a13ea |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | run 7, 03a13ea |
+| Core skew at flops (own check) | 80 ps or less | 94.7 ps SS, 94.5 ps FF | run 7, 03a13ea |
+| Insertion, core flops (own check) | 350 ps or less | 360.3 ps SS, 274.3 ps FF | run 7, 03a13ea |
+| Insertion through the divider (own check) | 420 ps or less | 313.9 ps SS | run 7, 03a13ea |
+| Macro clock ahead of flop mean | about 50 ps | 41.9 ps SS | run 7, 03a13ea |
+| Clock-pin slew | 60 ps (sign-off's clock check; the SDC sets no limit of its own) | 100 ps at TT on one pin of 17,460 | run 7, 03a13ea |
+| Hold buffers | under 10% of cell area | 5.11% | run 7, 03a13ea |
+| SLVT share | 28% of cells or less | 8.5% | run 7, 03a13ea |
+| Utilization, outline | 56% at 1.5:1 | 56.0% of synthesis, 57.2% placed, 61% routed; core 1.499:1 | run 6, 03a13ea |
+| Static IR drop | 3% per rail | 10.6% VDD, 12.3% VSS | run 7, 03a13ea |
+| Power, sustained workload | (figure only) | 170.5 mW at TT, 123.8 mW of it in the macros | run 7, 03a13ea |
+| Scan flush, all 16 chains (own check) | every bit | pass | run 7, 03a13ea |
+| Four-state reset (own check) | no unknown control output | pass | `make reset-x`, 03a13ea |
+| Accept to mesh issue | 6 cycles or fewer | 6 | bench `latency`, 03a13ea |
+| Rejected read to first zero beat | 6 cycles or fewer | 6 | bench `latency`, 03a13ea |
+| Mesh read beat to root port | 5 cycles or fewer | 3 | bench `latency`, 03a13ea |
+| Read throughput | 32 GB/s or more | 33.96 GB/s | bench `workload`, 03a13ea |
+| Write throughput | 32 GB/s or more | 33.64 GB/s | bench `workload`, 03a13ea |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 7 sign-off, 03a13ea |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches, no exclusion | run 7 sign-off, 03a13ea |
 
 Known limits are listed in the specification: one-beat reads from a single AXI ID run at half rate,
-and the block is larger than the plan's 50,000 cells (run records in `runs/`).
+and the block has about 92,000 cells against the plan's 50,000. The size check passes only because
+the locked limits give 100,000 as the planned size (sign-off allows 1.5 times that), while the
+statement of work plans about 50,000 cells, which would allow 75,000. The block misses that reading
+(83,929 logic cells in synthesis), and the limit is left as locked.
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), OpenROAD and OpenROAD-flow-scripts
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the
+block off. It also needs OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`), and rumur for `make model`. The ASAP7 platform of the flow provides the cells and
 the fakeram and fakeregfile macro views.
@@ -51,11 +67,17 @@ the fakeram and fakeregfile macro views.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, bench, mutants, flow through placement, floorplan and constraint checks, early sign-off |
-| `make bench` | `signoff run signoff/ssf.toml --only lock,design,bench` |
+| `make ci` | the test command: lint, bench and coverage, mutants, flow through placement, floorplan and constraint checks, early sign-off |
+| `make bench` | `signoff run signoff/ssf.toml --only lock,design,bench,coverage` |
 | `make place` | synthesis and the own stages through placement under `build/flow/` |
-| `make model` | both Murphi models of the ordering protocol (a few minutes, outside CI) |
+| `make finish` | clock tree, global and detailed route, ECO, fill, GDS and the layout picture |
+| `make views` | LEF, netlist, SPEF and a Liberty model per corner of the finished block |
+| `make signoff` | everything above from a clean checkout, the own checks, then `signoff run signoff/ssf.toml`; fails unless every own check passes and the verdict is SIGNOFF PASS |
+| `make check-clock` | insertion and skew per sink group at SS and FF, SLVT share and hold-buffer area |
+| `make scan-flush` | scan shift through all 16 chains of the final netlist in Icarus |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
+| `make scan-flush-negative`, `make own-check-faults` | the own checks on planted faults, which they must report |
+| `make model` | both Murphi models of the ordering protocol (a few minutes, outside CI) |
 
 `build/` is scratch. It can be a link to a cache folder, and `make` rebuilds everything in it from
 the committed files.
