@@ -86,6 +86,78 @@ proc buffer_tree_nets {net} {
   return $nets
 }
 
+# Stray sinks
+# The sink clustering leaves a few flops on a leaf far away from them. In
+# run 7 one hung 80 um from its leaf buffer and its clock pin slew went to
+# 100 ps after routing. Every sink more than 40 um from its leaf buffer is
+# moved to the nearest leaf of its own branch, below the port or below the
+# same clock gate.
+set branch_roots [list clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend branch_roots [$net getName]
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set stray_count 0
+foreach root_name $branch_roots {
+  set leaves {}
+  foreach net [buffer_tree_nets [$block findNet $root_name]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]])} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+
+  foreach leaf $leaves {
+    lassign $leaf net net_x net_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set nearest $net
+      set nearest_distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
+      if {$nearest_distance <= 40 * $dbu} {
+        continue
+      }
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $other_net
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest ne $net} {
+        puts [format "Stray sink %s moved from %s to %s, %.1f um from its buffer" [$iterm getName] \
+          [$net getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+        $iterm disconnect
+        $iterm connect $nearest
+        incr stray_count
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+puts "Stray sinks moved: $stray_count"
+
 # Mean flop arrival
 set flop_sum 0.0
 set flop_count 0
@@ -246,7 +318,11 @@ estimate_parasitics -placement
 
 # Hold repair
 # scan_en is freed here so that the shift paths from one scan flop to the
-# next get their hold buffers too.
+# next get their hold buffers too. The shift mode budgets every input
+# against the mean arrival of core_clk, which is earlier than that of
+# cfg_clk, so the cfg_* inputs and scan_in[15] are timed against both.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay \
+  [get_ports -filter "direction == input" {cfg_* scan_in[15]}]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]

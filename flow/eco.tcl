@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
 # Repair estimates the nets it changes from placement. While the routed
 # block's guides are loaded it builds them from global routes instead, and
 # stopped with RSZ-0074 (a route that reached one pin of two) or crashed in
-# the global router's callback, so the guides are cleared first. The
-# extraction is read again on top, so every other net keeps it.
+# the global router's callback, so the guides are cleared first and made
+# again after legalization. The extraction is read again on top, so every
+# other net keeps it.
 foreach net [$block getNets] {
   $net clearGuides
 }
@@ -53,12 +54,13 @@ foreach corner {slow fast} {
 # the clock tree stage, scan_en is free only for hold repair.
 # Run 6 routed its ECO 15 ps slower than the placement estimate of the
 # changed nets, and setup repair keeps that much margin.
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 15 -skip_buffer_removal -skip_pin_swap -skip_last_gasp
-# The shift mode budgets the cfg_* inputs against core_clk, whose mean
-# arrival is earlier than that of cfg_clk, so hold repair sees them against
-# both clocks.
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay [get_ports -filter "direction == input" cfg_*]
+# The shift mode budgets the cfg_* inputs and scan_in[15] against
+# core_clk, whose mean arrival is earlier than that of cfg_clk, so hold
+# repair sees them against both clocks.
+set cfg_inputs [concat [get_ports -filter "direction == input" cfg_*] [get_ports {scan_in[15]}]]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $cfg_inputs
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_pin_swap
 set_case_analysis 0 [get_ports scan_en]
@@ -84,29 +86,123 @@ foreach inst $locked {
 
 puts "ECO: [llength $changed] new or resized cells"
 
-# Routing
-# An incremental route of the changed nets stopped with DRT-1231 on a pin of
-# an untouched net (run 5), and another left 299 violations in a crowded
-# patch of M2 after 64 passes (run 6), where the full route of the same
-# block had cleared in seven. Every signal wire is therefore removed and the
-# block is routed again in full from a fresh global route.
-if {[llength $changed] > 0} {
+# Nets to route again
+# Every net on a pin of a new or resized cell loses its wires. The rest,
+# the clock tree among them, keep the detailed route as it was.
+proc destroy_wires {nets} {
   set removed 0
-  foreach net [$block getNets] {
+  foreach net $nets {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr removed
     }
   }
-  puts "ECO: wires of $removed nets removed"
+  return $removed
+}
 
-  global_connect
-  set_routing_layers -signal M2-M7 -clock M5-M7
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: wires of [destroy_wires [dict values $touched]] of [dict size $touched] changed nets removed"
+
+# Routing
+# The guides are made again for every net, since repair needed them
+# cleared. Nets that still have wires keep them in detailed routing.
+global_connect
+set_routing_layers -signal M2-M7 -clock M5-M7
+global_route -congestion_iterations 100
+
+# Nets in the router's violations, from its report
+proc violation_nets {report} {
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+proc violation_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# The router can stop with DRT-1231 on a pin of an untouched net whose
+# access is now blocked by a new cell. That net loses its wires too, and the
+# route is run again.
+proc route_changed_nets {report passes} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $report
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]} {
+      return
+    }
+    puts "ECO: detailed route stopped: $message"
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set blocked {}
+    foreach word [regexp -all -inline {[^\s,()]+} $message] {
+      set iterm [[ord::get_db_block] findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend blocked [$iterm getNet]
+      }
+    }
+    if {[llength $blocked] == 0} {
+      error $message
+    }
+    puts "ECO: wires of [destroy_wires $blocked] blocked nets removed"
+  }
+}
+
+# A route of the changed nets alone can stall on a few shorts in a crowded
+# patch of M2 (299 left after 64 passes in run 6, 16 after 21 passes in a
+# trial on run 7). The nets in the violations then lose their wires and are
+# routed once more, and if that still leaves violations, every signal wire
+# goes and the block is routed in full, as the route stage does.
+set drc_report $build_dir/reports/5_3_eco_drc.rpt
+route_changed_nets $drc_report 20
+set violations [violation_count $drc_report]
+puts "ECO: $violations violations after the route of the changed nets"
+if {$violations > 0} {
+  set nets [violation_nets $drc_report]
+  puts "ECO: wires of [destroy_wires $nets] nets in violations removed"
+  route_changed_nets $drc_report 20
+  set violations [violation_count $drc_report]
+  puts "ECO: $violations violations after the second route"
+}
+if {$violations > 0} {
+  set all_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend all_nets $net
+    }
+  }
+  puts "ECO: wires of [destroy_wires $all_nets] nets removed for a full route"
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
   global_route -congestion_iterations 100
-  detailed_route \
-    -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations [violation_count $drc_report]
+  puts "ECO: $violations violations after the full route"
 }
 
 if {![design_is_routed]} {
@@ -124,3 +220,4 @@ foreach corner {slow fast} {
 report_corners after
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_check_types -max_slew -max_capacitance -violators

@@ -32,6 +32,13 @@ pin_access
 global_route -congestion_iterations 100 \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
+# Shift-mode hold
+# The shift mode budgets every input against the mean arrival of core_clk,
+# which is earlier than that of cfg_clk, so hold repair sees the cfg_*
+# inputs and scan_in[15] against both clocks.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay \
+  [get_ports -filter "direction == input" {cfg_* scan_in[15]}]
+
 # Repair with routed parasitics
 # Incremental global routing stopped in repair with GRT-0229 (an edge usage
 # that wrapped below zero), so the whole block is routed again after each

@@ -36,10 +36,12 @@ foreach net {VDD VSS} {
 
 # Bump grid origin
 # The block must be placed in the chip so that every bump column falls
-# midway between a VDD strap and its VSS neighbour. Each pad then covers one
-# strap of each rail, whichever rail it carries, because the strap pitch
-# divides the 25 um column spacing. We put a VDD column on the strap pair
-# nearest the die's centre and a VDD row on the die's centre line.
+# midway between a VDD strap and its VSS neighbour. Each pad then covers
+# straps of both rails, whichever rail it carries, because the strap pitch
+# divides the 25 um column spacing. The columns of both rails together are
+# centred on the die, and a VDD row lies on the die's centre line. We centre
+# the whole array rather than one column, because a VDD column at the centre
+# can push the last VSS column off the die.
 set die_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set die_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 proc strap_centre {strap} {
@@ -56,10 +58,22 @@ proc nearest_strap {strap_list x} {
   }
   return $best
 }
-set vdd_x [strap_centre [nearest_strap $straps(VDD) $die_x]]
-set vss_x [strap_centre [nearest_strap $straps(VSS) $vdd_x]]
-set origin(VDD) [list [expr {($vdd_x + $vss_x) / 2.0}] $die_y]
-set origin(VSS) [list [expr {[lindex $origin(VDD) 0] + $rail_offset * $dbu}] \
+set column_spacing [expr {$bump_pitch / 2.0 * $dbu}]
+set column_count [expr {int(floor(([$die xMax] - [$die xMin] - $pad_size * $dbu) / $column_spacing)) + 1}]
+set first_column_x [expr {$die_x - ($column_count - 1) * $column_spacing / 2.0}]
+set best_distance {}
+foreach strap $straps(VDD) {
+  set vdd_x [strap_centre $strap]
+  set vss_x [strap_centre [nearest_strap $straps(VSS) $vdd_x]]
+  set column_x [expr {($vdd_x + $vss_x) / 2.0}]
+  set distance [expr {abs($column_x - $first_column_x)}]
+  if {$best_distance eq {} || $distance < $best_distance} {
+    set best_distance $distance
+    set origin_x $column_x
+  }
+}
+set origin(VDD) [list $origin_x $die_y]
+set origin(VSS) [list [expr {$origin_x + $rail_offset * $dbu}] \
   [expr {$die_y + $rail_offset * $dbu}]]
 
 # Feed points under each pad
