@@ -169,9 +169,11 @@ Power
 
 The block has one supply pair, VDD and VSS, on M8 and M9 straps. We assume bumps at a 50 um pitch for
 each rail, with VDD and VSS offset by 25 um, and the block takes its supply at the M9 straps under
-them. The bump grid is anchored on the M9 strap pair nearest the die's vertical centre line, with a
-VDD row on the die's horizontal centre line, which gives 15 VDD and 12 VSS bumps with 16 um pads over
-the block. The chip's bump map must match it. The specification's static drop limit is 3% on each
+them. The bump columns of both rails together are centred on the die, each column midway between a
+VDD and a VSS M9 strap, with a VDD row on the die's horizontal centre line. This gives 15 VDD and 12
+VSS bumps with 16 um pads over the block, the first VDD bump at (19.46, 17.585) um from the die's
+origin. The M8 and M9 straps are 2 um wide at a 6.25 um pitch, so every pad covers three straps of
+each rail. The chip's bump map must match it. The specification's static drop limit is 3% on each
 rail, measured from those feed points, so the chip-level drop to the bumps must be budgeted on top of
 it.
 

@@ -525,19 +525,33 @@ skew are reported per sink group (flops, SRAM pins, divided domain) by a project
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6
-straps at a pitch that leaves most tracks to signals, and M8 and M9 straps fed at the chip bump sites,
-which sign-off reads as the power sources. The M7 to M9 strap pairs are centred on the core.
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails under the
+cell rows and these straps, each a VDD and VSS pair:
+
+=====  ==========  ==============  ========  ===================================
+Layer  Width (um)  Pair gap (um)   Pitch     Purpose
+=====  ==========  ==============  ========  ===================================
+M5     0.12        0.072           5.4 um    rails up to M6
+M6     0.288       0.096           5.4 um    across to M7
+M7     0.544       0.192           10.8 um   M6 to M8, first pair at the west edge
+M8     2.0         1.0             6.25 um   spreads the bump current
+M9     2.0         1.0             6.25 um   bump feed, under every pad
+=====  ==========  ==============  ========  ===================================
+
+Each macro and its 1 um halo also get M5 straps of 0.12 um at a 1.08 um pitch, which join the macro's
+M4 supply stripes to the core M6 straps. A rob or write-buffer macro draws about 8 mW at sign-off's
+workload through a column only 8.4 um wide, and the core M5 straps alone crossed it once or twice.
+M8 and M9 carry no signals, so their straps are as wide as M8 allows.
 
 Static drop is analysed with feed points at assumed bump sites: one bump every 50 um per rail, VSS
-bumps offset 25 um from VDD in x and y, and 16 um square pads. A VDD bump column lies midway between
-the VDD and VSS M9 straps nearest the die's vertical centre line, and a VDD bump row lies on the die's
-horizontal centre line. Every bump whose pad lies wholly inside the die feeds its own rail's M9 strap
-at five points 3.2 um apart along the strap's centre line under the pad. This gives 15 VDD and 12 VSS
-bumps on the frozen outline. A project script derives the points from the power grid of the
-database. The chip must place the block so that its bump columns fall midway between a VDD and a VSS
-M9 strap. The macros connect through their M4 supply pins to the M5 straps above
-them, and are charged at the powers in `Memories`_. Static drop must stay within 3% on each rail.
+bumps offset 25 um from VDD in x and y, and 16 um square pads. Every bump column lies midway between a
+VDD and a VSS M9 strap, the columns of both rails together are centred on the die, and a VDD bump row
+lies on the die's horizontal centre line. Every bump whose pad lies wholly inside the die feeds each
+M9 strap of its own rail under the pad at five points along the strap's centre line. This gives 15
+VDD and 12 VSS bumps on the frozen outline, the first VDD bump at (19.46, 17.585) um. A project
+script derives the points from the power grid of the database. The chip must place the block so
+that its bump columns fall midway between a VDD and a VSS M9 strap. Sign-off charges each macro its
+Liberty power plus the estimate in `Memories`_. Static drop must stay within 3% on each rail.
 
 Verification
 ------------

@@ -144,31 +144,59 @@ proc violation_count {report} {
   return $count
 }
 
-# The router can stop with DRT-1231 on a pin of an untouched net whose
-# access is now blocked by a new cell. That net loses its wires too, and the
-# route is run again.
-proc route_changed_nets {report passes} {
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $report
-    if {![catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]} {
-      return
+# Nets on the cells around one instance
+proc neighbour_nets {inst margin} {
+  set box [$inst getBBox]
+  set nets {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+        || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+      continue
     }
-    puts "ECO: detailed route stopped: $message"
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set blocked {}
-    foreach word [regexp -all -inline {[^\s,()]+} $message] {
-      set iterm [[ord::get_db_block] findITerm $word]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend blocked [$iterm getNet]
+    foreach iterm [$other getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
       }
     }
-    if {[llength $blocked] == 0} {
-      error $message
-    }
-    puts "ECO: wires of [destroy_wires $blocked] blocked nets removed"
   }
+  return $nets
+}
+
+# The router can stop with DRT-1231 on a pin whose access a new cell or a
+# kept wire now blocks (u_wbuf.in_data[229]/SI in run 9). The error text
+# reaches only the log, so the pin is read from there, the nets on the cells
+# around it lose their wires, and the route is run again. A route that still
+# stops makes way for the full route below.
+proc route_changed_nets {report passes} {
+  global build_dir
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    file delete -force $report
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]} {
+      return 1
+    }
+    puts "ECO: detailed route stopped: $message"
+    flush stdout
+    set pins {}
+    set log $build_dir/logs/5_3_eco.log
+    if {[file exists $log]} {
+      set file [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+      close $file
+    }
+    if {[llength $pins] == 0} {
+      return 0
+    }
+    set name [lindex $pins end]
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+      puts "ECO: pin $name not found"
+      return 0
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts "ECO: wires of [destroy_wires [neighbour_nets [$iterm getInst] [expr {2 * $dbu}]]] nets around $name removed"
+  }
+  return 0
 }
 
 # A route of the changed nets alone can stall on a few shorts in a crowded
@@ -177,17 +205,22 @@ proc route_changed_nets {report passes} {
 # routed once more, and if that still leaves violations, every signal wire
 # goes and the block is routed in full, as the route stage does.
 set drc_report $build_dir/reports/5_3_eco_drc.rpt
-route_changed_nets $drc_report 20
-set violations [violation_count $drc_report]
-puts "ECO: $violations violations after the route of the changed nets"
-if {$violations > 0} {
-  set nets [violation_nets $drc_report]
-  puts "ECO: wires of [destroy_wires $nets] nets in violations removed"
-  route_changed_nets $drc_report 20
+set violations -1
+if {[route_changed_nets $drc_report 20]} {
   set violations [violation_count $drc_report]
-  puts "ECO: $violations violations after the second route"
+  puts "ECO: $violations violations after the route of the changed nets"
+  if {$violations > 0} {
+    set nets [violation_nets $drc_report]
+    puts "ECO: wires of [destroy_wires $nets] nets in violations removed"
+    if {[route_changed_nets $drc_report 20]} {
+      set violations [violation_count $drc_report]
+      puts "ECO: $violations violations after the second route"
+    } else {
+      set violations -1
+    }
+  }
 }
-if {$violations > 0} {
+if {$violations != 0} {
   set all_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
