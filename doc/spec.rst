@@ -517,7 +517,8 @@ insertion to core sinks             350 ps
 insertion through the divider       420 ps
 ==================================  ===========
 
-Clock nets use M5 to M7. The trunks have a non-default rule of double spacing and the next legal
+After the tree, a flop more than 40 um from its leaf buffer moves to the nearest leaf of its own
+branch. Clock nets use M5 to M7. The trunks have a non-default rule of double spacing and the next legal
 width above the minimum (0.12 um on M5, 0.16 um on M6 and M7), because these layers allow no
 double-width wire. Insertion and
 skew are reported per sink group (flops, SRAM pins, divided domain) by a project script.
@@ -718,6 +719,11 @@ These are known and not yet closed.
 * ``ssf_rob`` and ``ssf_bresp`` carry the same round-robin search tree as separate code.
 * The first full pass is not signed off. Setup and hold after the ECO, clock skew and port skew,
   clock-pin slew on one pin and static drop miss their limits, each listed with its figure in the
-  sign-off pending list and in the run record of the first full pass.
+  sign-off pending list and in the run record of the first full pass. The second pass changes the
+  power grid, the hold repair of the ``shift`` mode's input paths and the ECO's routing, and has
+  not been signed off.
+* Port registers below the write buffer's input clock gate arrive up to 64 ps after the mean clock
+  arrival (sign-off at FF, run 7), because one net of that branch runs 100 um along the west edge. The
+  tree is sized with estimated wire resistance, and such nets show only after global routing.
 * The scan flush simulation covers shift only. Capture cycles are left to timing in the ``shift``
   mode, and the simulation uses zero-delay RVT models for every threshold voltage.

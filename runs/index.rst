@@ -83,6 +83,42 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router and deck)
      - 14,808 um2 of cells, 105,016 placed cells, 60.7%
+   * - 8
+     - 7653e25, clean checkout
+     - GDS, whole sign-off (``make signoff``, 163 min)
+     - -26.6
+     - -572
+     - -8.8 (FF), -11.6 (shift FF)
+     - 0
+     - 0 (router and deck)
+     - as run 7, figure for figure
+   * - 9
+     - 77aec22, clean checkout; ECO of 7716a68
+     - ECO (full route running at the end of the session); sign-off not run
+     - -27.6 (detailed route)
+     - -915
+     - -59.6 (FF, detailed route)
+     - 0
+     - 0 after detailed route; 182 left by the ECO's route of changed nets
+     - 21,766 um2 design area at global route, 61%
+   * - 10
+     - run 9's placement, ``u_wbuf.u_in_gate`` cloned among its sinks
+     - global route (trial)
+     - -104.7
+     - -8,523
+     - +5.0 (FF)
+     - 0
+     - not run
+     - port registers within 45 ps at global route
+   * - 11
+     - run 9's placement, clones beside the gate
+     - global route (trial)
+     - -192.3
+     - -12,385
+     - -41.8 (FF)
+     - 0
+     - not run
+     - 169 port registers over 45 ps at global route
 
 Records
 -------
@@ -97,3 +133,4 @@ Records
    clock_tree_trial
    routing_trial
    first_full_pass
+   second_full_pass

@@ -17,11 +17,18 @@ edge.
 
 The RTL is frozen (dbdf979), and the outline is fixed at a die of 158.274 x 235.170 um (37,221 um2)
 and a core of 153.954 x 230.850 um. The first full pass reached a routed, filled GDS with no router
-violation, and the whole sign-off ran on it in both modes at SS, TT and FF. The block is **not signed
-off**: `signoff run signoff/ssf.toml` ends SIGNOFF OPEN, and every miss stands in
-`signoff/pending` with its figure. The misses are timing after the ECO's full re-route, clock-pin
-slew and port skew, static IR drop, and the project's own clock-tree targets. Their causes and next
-steps are in `runs/first_full_pass.rst`.
+violation, and the whole sign-off ran on it in both modes at SS, TT and FF. `make signoff` on a
+clean checkout of 7653e25 (run 8) rebuilt every result in 163 minutes and repeated run 7 figure for
+figure. The block is **not signed off**: `signoff run signoff/ssf.toml` ends SIGNOFF OPEN, and every
+miss stands in `signoff/pending` with its figure. The misses are timing after the ECO's full
+re-route, clock-pin slew and port skew, static IR drop, and the project's own clock-tree targets.
+Their causes are in `runs/first_full_pass.rst`.
+
+The second pass (run 9, from 77aec22) has a denser grid up to M9, hold repair of the `shift` mode's
+input paths in every stage, and an ECO that keeps the routed wires of untouched nets. Its ECO
+stopped on DRT-1231 in the route of the changed nets, and after the fix (7716a68) it fell back to a
+full route, which was still running when this was written. Its sign-off has not run, so the table
+still shows run 7. The record is `runs/second_full_pass.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -37,7 +44,7 @@ steps are in `runs/first_full_pass.rst`.
 | Hold buffers | under 10% of cell area | 5.11% | run 7, 03a13ea |
 | SLVT share | 28% of cells or less | 8.5% | run 7, 03a13ea |
 | Utilization, outline | 56% at 1.5:1 | 56.0% of synthesis, 57.2% placed, 61% routed; core 1.499:1 | run 6, 03a13ea |
-| Static IR drop | 3% per rail | 10.6% VDD, 12.3% VSS | run 7, 03a13ea |
+| Static IR drop | 3% per rail | 10.6% VDD, 12.3% VSS (1.41% and 2.42% in a trial of the 77aec22 grid on run 7's layout, not sign-off's figure) | run 7, 03a13ea |
 | Power, sustained workload | (figure only) | 170.5 mW at TT, 123.8 mW of it in the macros | run 7, 03a13ea |
 | Scan flush, all 16 chains (own check) | every bit | pass | run 7, 03a13ea |
 | Four-state reset (own check) | no unknown control output | pass | `make reset-x`, 03a13ea |
