@@ -720,8 +720,8 @@ These are known and not yet closed.
 * The first full pass is not signed off. Setup and hold after the ECO, clock skew and port skew,
   clock-pin slew on one pin and static drop miss their limits, each listed with its figure in the
   sign-off pending list and in the run record of the first full pass. The second pass changes the
-  power grid, the hold repair of the ``shift`` mode's input paths and the ECO's routing, and has
-  not been signed off.
+  power grid, the hold repair of the ``shift`` mode's input paths and the ECO's routing. Its ECO
+  left 182 router violations and -52.8 ps of setup, and it has not been signed off.
 * Port registers below the write buffer's input clock gate arrive up to 64 ps after the mean clock
   arrival (sign-off at FF, run 7), because one net of that branch runs 100 um along the west edge. The
   tree is sized with estimated wire resistance, and such nets show only after global routing.

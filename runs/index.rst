@@ -94,12 +94,12 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - as run 7, figure for figure
    * - 9
      - 77aec22, clean checkout; ECO of 7716a68
-     - ECO (full route running at the end of the session); sign-off not run
-     - -27.6 (detailed route)
-     - -915
-     - -59.6 (FF, detailed route)
+     - ECO (full route, 182 router violations); sign-off not run
+     - -52.8 (after the ECO)
+     - -3,389
+     - -18.9 (FF, after the ECO)
      - 0
-     - 0 after detailed route; 182 left by the ECO's route of changed nets
+     - 0 after detailed route, 182 after the ECO
      - 21,766 um2 design area at global route, 61%
    * - 10
      - run 9's placement, ``u_wbuf.u_in_gate`` cloned among its sinks

@@ -93,11 +93,34 @@ on from run 9's routed database in the same checkout.
 
 The resumed ECO met the same DRT-1231, removed the wires of 215 nets around the pin and routed
 again: 3,967 violations fell to 182 in 20 passes, and routing the 143 nets in them once more left
-182 again, so the stage went on to the full route (108,529 nets). That route was at 187 violations
-after five passes (30,893, 4,271, 2,850, 228, 187) when this record was written, and run 9's
-sign-off has not run. The
-182 violations that two routes of the changed nets could not clear were not read, because each
-route overwrites the report.
+182 again, so the stage went on to the full route (108,529 nets). That route also ended with exactly
+182 violations after 64 passes, and the flow's extraction after it read:
+
+.. code-block:: text
+
+   ECO: 182 violations after the full route
+   after slow: setup wns -52.8 tns -3389.0, hold wns 7.9 tns 0.0 ps
+   after fast: setup wns 162.8 tns 0.0, hold wns -18.9 tns -418.6 ps
+
+=====================  =====
+Violation              Count
+=====================  =====
+short                  60
+end-of-line keep-out   53
+cut spacing table      29
+metal spacing          28
+end-of-line spacing    6
+rect only              6
+=====================  =====
+
+By layer they are 75 on M2, 39 on M3, 24 on M4, 20 on V5, 12 on M5, 6 on V3 and 6 on the rest.
+Most of them lie along the west edge (x under 10 um, y 80 to 150 um), the rest are scattered. The
+route stage of the same run had cleared every violation on this grid in seven passes, and the
+count did not move between the route of the changed nets, its second try and the full route. They
+most likely come from shapes that no route removes, such as the ECO's new or moved cells against
+the straps and their vias, but the report was not traced to cells in this pass. Run 9 is a step back in timing and routing, and its sign-off (with the grid's drop) has not
+run. The next pass must place the ECO's cells clear of these shapes, or route the ECO before its
+cells move, and then run ``make signoff`` to the end.
 
 Clock tree and port skew
 ------------------------

@@ -26,9 +26,10 @@ Their causes are in `runs/first_full_pass.rst`.
 
 The second pass (run 9, from 77aec22) has a denser grid up to M9, hold repair of the `shift` mode's
 input paths in every stage, and an ECO that keeps the routed wires of untouched nets. Its ECO
-stopped on DRT-1231 in the route of the changed nets, and after the fix (7716a68) it fell back to a
-full route, which was still running when this was written. Its sign-off has not run, so the table
-still shows run 7. The record is `runs/second_full_pass.rst`.
+stopped on DRT-1231 in the route of the changed nets. After the fix (7716a68) every route of it,
+the full route too, ended with the same 182 router violations, and the flow read -52.8 ps of setup
+at SS and -18.9 ps of hold at FF after it. Its sign-off has not run, so the table still shows
+run 7. The record is `runs/second_full_pass.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
