@@ -115,7 +115,8 @@ puts "ECO: wires of [destroy_wires [dict values $touched]] of [dict size $touche
 # The guides are made again for every net, since repair needed them
 # cleared. Nets that still have wires keep them in detailed routing.
 global_connect
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_resources
+pin_access
 global_route -congestion_iterations 100
 
 # Nets in the router's violations, from its report
@@ -231,6 +232,7 @@ if {$violations != 0} {
   foreach net [$block getNets] {
     $net clearGuides
   }
+  set_routing_resources
   global_route -congestion_iterations 100
   file delete -force $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1

@@ -41,3 +41,19 @@ proc read_stage {name {scan_en_free 0}} {
   source $platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
+
+# Routing layers and the capacity held back per layer, for every global
+# route of the block. Signals keep M2 to M7 and clocks M5 to M7, under the
+# M8 and M9 power mesh. M2 carries the cell pin access and is the first to
+# fill, M3 takes the short vertical hops, and the upper layers lose some room
+# to the straps. These stay out of the placement stages, where the placer
+# would read them as congestion and spread the cells. The adjustments are not
+# kept in the database, so a stage that routes again sets them again: in
+# run 9 the ECO stage's global route ran without them and its guides packed
+# M2 along the west edge, where the detailed router then left 182 violations.
+proc set_routing_resources {} {
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M7 0.15
+}

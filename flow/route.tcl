@@ -14,18 +14,8 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# Layers
-# Signals keep M2 to M7 and clocks M5 to M7, under the M8 and M9 power mesh.
-set_routing_layers -signal M2-M7 -clock M5-M7
-
-# Capacity held back per layer
-# M2 carries the cell pin access and is the first to fill, M3 takes the
-# short vertical hops, and the upper layers lose some room to the straps.
-# These stay out of the placement stages, where the placer would read them
-# as congestion and spread the cells.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
+# Layers and capacity, as set in load.tcl
+set_routing_resources
 
 file mkdir $build_dir/reports
 pin_access
