@@ -79,6 +79,18 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# New cells keep a site free on each side. In run 9, 148 of the ECO's 384
+# hold buffers landed in 960 um2 along the west edge, beside the port
+# registers, and the router left 182 violations there in every route.
+set new_cells {}
+foreach inst $changed {
+  if {![dict exists $masters_before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
