@@ -79,18 +79,6 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-# New cells keep a site free on each side. In run 9, 148 of the ECO's 384
-# hold buffers landed in 960 um2 along the west edge, beside the port
-# registers, and the router left 182 violations there in every route.
-set new_cells {}
-foreach inst $changed {
-  if {![dict exists $masters_before [$inst getName]]} {
-    lappend new_cells [$inst getName]
-  }
-}
-if {[llength $new_cells] > 0} {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -130,25 +118,6 @@ global_connect
 set_routing_resources
 pin_access
 global_route -congestion_iterations 100
-
-# Nets in the router's violations, from its report
-proc violation_nets {report} {
-  set nets [dict create]
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $name $net
-      }
-    }
-  }
-  close $file
-  return [dict values $nets]
-}
 
 proc violation_count {report} {
   set file [open $report]
@@ -212,45 +181,20 @@ proc route_changed_nets {report passes} {
   return 0
 }
 
-# A route of the changed nets alone can stall on a few shorts in a crowded
-# patch of M2 (299 left after 64 passes in run 6, 16 after 21 passes in a
-# trial on run 7). The nets in the violations then lose their wires and are
-# routed once more, and if that still leaves violations, every signal wire
-# goes and the block is routed in full, as the route stage does.
+# The route of the changed nets runs 20 passes, and what it leaves is
+# written to the report for sign-off's routing and drc checks. Two further
+# steps are gone. Routing the nets in the leftover violations once more
+# changed nothing (182 before and after in run 9, 213 in run 15). A full
+# route of the block ended with the same 182 violations in run 9 after 70
+# minutes, and in run 15, with the route stage's capacity adjustments, its
+# global route stopped on congestion (GRT-0116): the hold buffers that crowd
+# the west edge (see the run records) need more than a new route.
 set drc_report $build_dir/reports/5_3_eco_drc.rpt
-set violations -1
-if {[route_changed_nets $drc_report 20]} {
-  set violations [violation_count $drc_report]
-  puts "ECO: $violations violations after the route of the changed nets"
-  if {$violations > 0} {
-    set nets [violation_nets $drc_report]
-    puts "ECO: wires of [destroy_wires $nets] nets in violations removed"
-    if {[route_changed_nets $drc_report 20]} {
-      set violations [violation_count $drc_report]
-      puts "ECO: $violations violations after the second route"
-    } else {
-      set violations -1
-    }
-  }
+if {![route_changed_nets $drc_report 20]} {
+  error "ECO: the route of the changed nets did not finish"
 }
-if {$violations != 0} {
-  set all_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      lappend all_nets $net
-    }
-  }
-  puts "ECO: wires of [destroy_wires $all_nets] nets removed for a full route"
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  set_routing_resources
-  global_route -congestion_iterations 100
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  set violations [violation_count $drc_report]
-  puts "ECO: $violations violations after the full route"
-}
+set violations [violation_count $drc_report]
+puts "ECO: $violations violations after the route of the changed nets"
 
 if {![design_is_routed]} {
   error "design has unrouted nets after the ECO"
