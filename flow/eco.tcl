@@ -181,20 +181,36 @@ proc route_changed_nets {report passes} {
   return 0
 }
 
-# The route of the changed nets runs 20 passes, and what it leaves is
-# written to the report for sign-off's routing and drc checks. Two further
-# steps are gone. Routing the nets in the leftover violations once more
-# changed nothing (182 before and after in run 9, 213 in run 15). A full
-# route of the block ended with the same 182 violations in run 9 after 70
-# minutes, and in run 15, with the route stage's capacity adjustments, its
-# global route stopped on congestion (GRT-0116): the hold buffers that crowd
-# the west edge (see the run records) need more than a new route.
+# The route of the changed nets runs 20 passes, and the violations it
+# leaves are written to the report for sign-off's routing and drc checks.
+# Routing the nets in them once more changed nothing (182 before and after
+# in run 9, 213 in run 15), so that step is gone. In run 17 the route of the
+# changed nets left nets unrouted, so a route that stops or leaves an
+# unrouted net gives way to a full route of the block, as in run 9, where
+# it finished with 182 violations. (In run 15, with the new cells padded,
+# the full route's global route stopped on congestion, GRT-0116.)
 set drc_report $build_dir/reports/5_3_eco_drc.rpt
-if {![route_changed_nets $drc_report 20]} {
-  error "ECO: the route of the changed nets did not finish"
+set finished [route_changed_nets $drc_report 20]
+if {$finished} {
+  puts "ECO: [violation_count $drc_report] violations after the route of the changed nets"
 }
-set violations [violation_count $drc_report]
-puts "ECO: $violations violations after the route of the changed nets"
+if {!$finished || ![design_is_routed]} {
+  set all_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend all_nets $net
+    }
+  }
+  puts "ECO: wires of [destroy_wires $all_nets] nets removed for a full route"
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  set_routing_resources
+  global_route -congestion_iterations 100
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  puts "ECO: [violation_count $drc_report] violations after the full route"
+}
 
 if {![design_is_routed]} {
   error "design has unrouted nets after the ECO"

@@ -47,10 +47,10 @@ proc read_stage {name {scan_en_free 0}} {
 # M8 and M9 power mesh. M2 carries the cell pin access and is the first to
 # fill, M3 takes the short vertical hops, and the upper layers lose some room
 # to the straps. These stay out of the placement stages, where the placer
-# would read them as congestion and spread the cells. The adjustments are not
-# kept in the database, so a stage that routes again sets them again: in
-# run 9 the ECO stage's global route ran without them and its guides packed
-# M2 along the west edge, where the detailed router then left 182 violations.
+# would read them as congestion and spread the cells. The database keeps
+# the adjustments on its technology layers once the route stage has set
+# them; the ECO stage sets them again so that both stages state the same
+# values in one place.
 proc set_routing_resources {} {
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_global_routing_layer_adjustment M2 0.50
