@@ -721,9 +721,13 @@ These are known and not yet closed.
   clock-pin slew on one pin and static drop miss their limits, each listed with its figure in the
   sign-off pending list and in the run record of the first full pass. The second pass changes the
   power grid, the hold repair of the ``shift`` mode's input paths and the ECO's routing. Its ECO
-  left 182 router violations and -52.8 ps of setup, and it has not been signed off.
+  left 182 router violations and -52.8 ps of setup, and it has not been signed off. Its hold
+  buffers crowd the port registers along the west edge, and no route of the ECO in the third pass
+  cleared the violations there (run record of the third full pass).
 * Port registers below the write buffer's input clock gate arrive up to 64 ps after the mean clock
   arrival (sign-off at FF, run 7), because one net of that branch runs 100 um along the west edge. The
   tree is sized with estimated wire resistance, and such nets show only after global routing.
+  The tree builder assumes M5's wire resistance, while the leaf nets are routed on M2 and M3 at
+  about twice that (run record of the third full pass).
 * The scan flush simulation covers shift only. Capture cycles are left to timing in the ``shift``
   mode, and the simulation uses zero-delay RVT models for every threshold voltage.

@@ -119,6 +119,60 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - not run
      - 169 port registers over 45 ps at global route
+   * - 12
+     - 5c268a1, clean checkout
+     - global route (stopped: its ECO would repeat run 9's)
+     - -320.8, then -114.1 (start of the two repair rounds)
+     - not reached
+     - -64.8, then -72.6 (start of the two repair rounds)
+     - not reached
+     - not run
+     - as run 9 at the clock tree and in both repair rounds
+   * - 13
+     - run 9's route, ECO of 5c268a1
+     - ECO route of the changed nets (trial, stopped)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 164 (router)
+     - 424 new cells as run 9
+   * - 14
+     - run 9's placement, sink clusters of 12 within 25 um
+     - global route (trial)
+     - -209.8
+     - -13,404
+     - -62.5 (FF)
+     - 0
+     - not run
+     - flop spread 240.7 ps, 383 port registers over 45 ps
+   * - 15
+     - run 9's route, ECO of 6afa462
+     - ECO (stopped: GRT-0116 in the full route)
+     - not measured
+     - not measured
+     - not measured
+     - congestion in the ECO's full global route
+     - 213 (router, changed nets)
+     - as run 9
+   * - 16
+     - run 9's placement, tree built with M3's RC
+     - detailed route (trial, six threads)
+     - -73.0
+     - -7,907
+     - -23.9 (FF)
+     - 0
+     - 0 (router)
+     - global route: -68.6 ps, hold -9.1 ps at FF, 80 port registers over 45 ps; 21,704 um2, 61%
+   * - 17
+     - run 9's route, ECO of 161b304
+     - ECO (stopped: unrouted nets after the route of the changed nets)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 164 (router, changed nets)
+     - as run 9
 
 Records
 -------
@@ -134,3 +188,4 @@ Records
    routing_trial
    first_full_pass
    second_full_pass
+   third_full_pass

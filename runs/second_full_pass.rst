@@ -121,6 +121,8 @@ most likely come from shapes that no route removes, such as the ECO's new or mov
 the straps and their vias, but the report was not traced to cells in this pass. Run 9 is a step back in timing and routing, and its sign-off (with the grid's drop) has not
 run. The next pass must place the ECO's cells clear of these shapes, or route the ECO before its
 cells move, and then run ``make signoff`` to the end.
+(``runs/third_full_pass.rst`` traces them to the ECO's hold buffers crowding the west edge, not to
+the straps.)
 
 Clock tree and port skew
 ------------------------

@@ -25,11 +25,17 @@ re-route, clock-pin slew and port skew, static IR drop, and the project's own cl
 Their causes are in `runs/first_full_pass.rst`.
 
 The second pass (run 9, from 77aec22) has a denser grid up to M9, hold repair of the `shift` mode's
-input paths in every stage, and an ECO that keeps the routed wires of untouched nets. Its ECO
-stopped on DRT-1231 in the route of the changed nets. After the fix (7716a68) every route of it,
-the full route too, ended with the same 182 router violations, and the flow read -52.8 ps of setup
-at SS and -18.9 ps of hold at FF after it. Its sign-off has not run, so the table still shows
-run 7. The record is `runs/second_full_pass.rst`.
+input paths in every stage, and an ECO that keeps the routed wires of untouched nets. Its ECO put
+148 of its 384 hold buffers into a 12 um strip along the west edge, beside the port registers, and
+every route of it, the full route too, ended with 182 router violations, most of them there; the flow read
+-52.8 ps of setup at SS and -18.9 ps of hold at FF after it. The third pass (runs 12 to 17) tried
+padding the ECO's cells and routing only the changed nets: 164 to 213 violations stayed, and one
+route left nets unrouted, so the ECO stage again falls back to a full route (c94eb0b). No run since
+run 8 has reached sign-off, so the table and `signoff/pending` still show run 7, and sign-off's
+drop on the denser grid is not measured yet. A clock tree built with M3's wire resistance, which is
+what its leaf nets are routed on, took the hold miss after detailed route from -59.6 to -23.9 ps at
+FF in a trial (run 16) and brought more port registers within 45 ps, but lost 45 ps of setup; it is
+not in the flow yet. The records are `runs/second_full_pass.rst` and `runs/third_full_pass.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
