@@ -94,12 +94,12 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - as run 7, figure for figure
    * - 9
      - 77aec22, clean checkout; ECO of 7716a68
-     - ECO (full route, 182 router violations); sign-off not run
-     - -52.8 (after the ECO)
-     - -3,389
-     - -18.9 (FF, after the ECO)
+     - GDS, whole sign-off (run in the third pass)
+     - -52.8
+     - -3,970
+     - -18.9 (FF), -5.4 (TT)
      - 0
-     - 0 after detailed route, 182 after the ECO
+     - 0 after detailed route, 182 in the ECO's router report; sign-off's routing check and deck 0
      - 21,766 um2 design area at global route, 61%
    * - 10
      - run 9's placement, ``u_wbuf.u_in_gate`` cloned among its sinks

@@ -11,10 +11,10 @@ ssf,core_area_um2,35540.3
 ssf,die_area_um2,37221.3
 ssf,excepted_endpoints,0
 ssf,exceptions,3
-ssf,hold_slack_ns,-0.011575
+ssf,hold_slack_ns,-0.018891
 ssf,period_ns,0.909
 ssf,power_mw,170.454
-ssf,setup_slack_ns,-0.026628
+ssf,setup_slack_ns,-0.052763
 ssf,synth_cells,91933
 ssf,timed_endpoints,91638
-ssf,wire_length_um,810105
+ssf,wire_length_um,856473
