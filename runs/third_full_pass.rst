@@ -214,5 +214,7 @@ Next steps, in order:
 * ECO: with fewer hold buffers the route of the changed nets should not crowd the west edge; if it
   still does, hold repair at the port registers should be bounded there (fewer buffers per path,
   or delay cells of larger delay).
+* Stray sinks: move a flop only to a leaf that is nearer than the limit, and judge the leaf's routed
+  length rather than the distance to its buffer (``u_ingress.rp_arready`` above).
 * Then ``make signoff`` to the end from a clean checkout, and ``signoff/pending`` and the README
   from its output.
