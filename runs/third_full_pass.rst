@@ -202,8 +202,9 @@ State after this pass
 ---------------------
 
 No run of this pass reached sign-off on its own; the last whole sign-off is run 9's, above, and
-``signoff/pending`` and the README's target table hold its figures. ``make signoff`` on c94eb0b is expected to repeat run 9 up to the ECO and then take the full route
-of run 9 (182 violations); it has not run.
+``signoff/pending`` and the README's target table hold its figures. ``make signoff`` on c94eb0b is
+expected to repeat run 9 up to the ECO and then take the full route of run 9 (182 violations); it
+has not run.
 
 Next steps, in order:
 
