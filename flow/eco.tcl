@@ -188,13 +188,19 @@ proc route_changed_nets {report passes} {
 # changed nets left nets unrouted, so a route that stops or leaves an
 # unrouted net gives way to a full route of the block, as in run 9, where
 # it finished with 182 violations. (In run 15, with the new cells padded,
-# the full route's global route stopped on congestion, GRT-0116.)
+# the full route's global route stopped on congestion, GRT-0116.) A route
+# of the changed nets that finishes with violations gives way too: in run
+# 19 one that ended with 118 left three clock leaf nets open and 17 shorts
+# that sign-off's routing and LVS checks found, while the full route of
+# run 9, whose report listed 182, passed both.
 set drc_report $build_dir/reports/5_3_eco_drc.rpt
 set finished [route_changed_nets $drc_report 20]
+set violations -1
 if {$finished} {
-  puts "ECO: [violation_count $drc_report] violations after the route of the changed nets"
+  set violations [violation_count $drc_report]
+  puts "ECO: $violations violations after the route of the changed nets"
 }
-if {!$finished || ![design_is_routed]} {
+if {!$finished || $violations != 0 || ![design_is_routed]} {
   set all_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
