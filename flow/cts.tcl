@@ -43,6 +43,108 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gate clones
+# A clock gate drives every register of its enable, wherever the placer put
+# them. In run 9 at FF the registers of the write buffer's input gate, the
+# reorder buffer's capture gate and its bypass select gate arrived 164, 139
+# and 114 ps after their gate on average, against 52 to 103 ps below the
+# other gates, and 225, 191 and 116 of them sat more than 45 ps after the
+# flop mean, the port registers among them; the scan hold misses ran from
+# the bank select registers into the bypass select ones.
+# Each gate whose registers span more than clone_span um (half perimeter)
+# is split: its registers are cut in two across the longer side of their
+# box at the median, again and again, until every part fits, and every part
+# after the first gets a copy of the gate on the same clock, enable and
+# test enable. Every gate then stands at the centre of its part. The
+# divider's gate is left whole, since the constraints define cfg_clk on its
+# output. This is a trial and off by default: SSF_CLONE_SPAN sets the span
+# (60 in run 20, 120 in run 21; see the run record), and parts keep at
+# least clone_least registers.
+set clone_span [expr {[info exists ::env(SSF_CLONE_SPAN)] ? $::env(SSF_CLONE_SPAN) : 0}]
+set clone_least 24
+
+proc split_sinks {sinks span least} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span * $dbu || [llength $sinks] < 2 * $least} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $least] \
+    [split_sinks [lrange $sorted $half end] $span $least]]
+}
+
+proc place_at_centre {inst sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign $sink iterm sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] \
+    [expr {$y / [llength $sinks] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set clone_count 0
+foreach gate [expr {$clone_span > 0 ? [$block getInsts] : {}}] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match *u_cfg_clk_gate* [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set parts [split_sinks $sinks $clone_span $clone_least]
+  place_at_centre $gate [lindex $parts 0]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $clone $part
+    incr clone_count
+  }
+  puts [format "Clock gate %s: %d registers in %d parts of %s" [$gate getName] [llength $sinks] \
+    [llength $parts] [join [lmap part $parts {llength $part}] /]]
+}
+puts "Clock gate clones: $clone_count"
+if {$clone_count > 0} {
+  detailed_placement
+}
+
 # Tree
 # SLVT buffers take about 70 ps off the insertion delay at the slow corner.
 # The divided clock is removed while the tree is built, because the tree
