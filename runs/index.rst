@@ -173,6 +173,42 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 164 (router, changed nets)
      - as run 9
+   * - 18
+     - bba8d74, clean checkout, moved to a570011 before its ECO
+     - GDS, whole sign-off
+     - -52.8
+     - -3,970
+     - -18.9 (FF), -5.4 (TT)
+     - 0
+     - 0 after detailed route, 164 in the ECO's router report (full route); sign-off's routing check and deck 0
+     - 21,766 um2 design area at global route, 61%; repeats run 9
+   * - 19
+     - run 9's ECO database, a second ECO round (bba8d74's ECO script)
+     - GDS, whole sign-off (trial)
+     - -39.1
+     - -1,276
+     - +3.8 (FF)
+     - not measured
+     - 118 (router); sign-off: 3 open clock nets, 17 shorts, deck and LVS fail
+     - as run 9, 330 new or resized cells
+   * - 20
+     - run 18's placement, clock gate clones at 60 um (64 copies)
+     - global route (trial)
+     - -109.7
+     - -14,809
+     - -41.3 (FF)
+     - 0
+     - not run
+     - flop spread 148.7 ps (SS), 165 port registers over 45 ps; 9,597 hold buffers in the tree stage; 21,865 um2, 62%
+   * - 21
+     - run 18's placement, clock gate clones at 120 um (18 copies)
+     - ECO (trial, stopped in the full route)
+     - -127.8 (detailed route)
+     - -11,042
+     - -14.0 (FF)
+     - 0
+     - 0 (router, detailed route)
+     - flop spread 73.5 ps (SS), no port register over 45 ps; global route -111.2 ps; 21,547 um2, 61%
 
 Records
 -------
@@ -189,3 +225,4 @@ Records
    first_full_pass
    second_full_pass
    third_full_pass
+   fourth_full_pass
