@@ -227,7 +227,9 @@ Run 21's ECO stage (a570011, six threads) started from that route. Its repair to
 -127.8 ps to -19.5 ps in the placement estimate of the changed nets (TNS -141 ps, 92 endpoints
 left) with 254 resized cells, 30 buffers and 6 gate copies, and hold needed 53 buffers (47
 endpoints), against 384 in run 9's ECO. The route of the changed nets ended with 298 violations,
-and the stage began the full route of the block, as a570011 has it. It was stopped in that route when the session ended, so run 21 has no figure after the ECO.
+and the stage began the full route of the block, as a570011 has it. It was stopped in the
+detailed route of that full route, at the end of the session's time for runs, so run 21 has no
+figure after the ECO.
 
 
 Next steps
