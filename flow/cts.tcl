@@ -60,10 +60,12 @@ foreach inst [$block getInsts] {
 # output. A span of 120 um took the flop spread from 128 to 74 ps at the
 # slow corner in run 21 and left no port register outside 45 ps of the
 # mean; 60 um (run 20) made 64 copies and 9,597 hold buffers. SSF_CLONE_SPAN
-# sets another span for a trial (0 turns the copies off), and parts keep at
-# least clone_least registers.
+# sets another span for a trial (0 turns the copies off). Parts keep at
+# least clone_least registers (SSF_CLONE_LEAST). With 24, a part of 39 write
+# buffer input registers over 191 um could not split in run 24, and its
+# port registers arrived up to 79 ps after the flop mean.
 set clone_span [expr {[info exists ::env(SSF_CLONE_SPAN)] ? $::env(SSF_CLONE_SPAN) : 120}]
-set clone_least 24
+set clone_least [expr {[info exists ::env(SSF_CLONE_LEAST)] ? $::env(SSF_CLONE_LEAST) : 12}]
 
 proc split_sinks {sinks span least} {
   set xs {}
@@ -309,11 +311,61 @@ foreach root_name $branch_roots {
     incr local_count
   }
 }
-if {$local_count > 0} {
+puts "Stray sinks moved: $stray_count, local leaf buffers: $local_count"
+
+# Leaf buffers at their registers
+# The tree builder left some leaf buffers 20 to 40 um from the registers
+# they drive (34 um for u_check's stage-2 leaf in run 24, whose clock pins
+# reached 65 ps at TT over a resistive M5 run). A leaf buffer more than
+# leaf_reach um from the centre of its registers moves to that centre, so
+# that the long wire goes to the net above it, which has few loads
+# (SSF_LEAF_REACH, 0 turns the moves off).
+set leaf_reach [expr {[info exists ::env(SSF_LEAF_REACH)] ? $::env(SSF_LEAF_REACH) : 10}]
+set leaf_moves 0
+foreach net [expr {$leaf_reach > 0 ? [$block getNets] : {}}] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [string match INV* [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+      set count 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  if {abs($centre_x - $x) + abs($centre_y - $y) > $leaf_reach * $dbu} {
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_moves
+  }
+}
+puts "Leaf buffers moved to their registers: $leaf_moves"
+if {$local_count > 0 || $leaf_moves > 0} {
   detailed_placement
 }
 estimate_parasitics -placement
-puts "Stray sinks moved: $stray_count, local leaf buffers: $local_count"
 
 # Mean flop arrival
 set flop_sum 0.0
