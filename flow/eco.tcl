@@ -146,6 +146,22 @@ proc neighbour_nets {inst margin} {
   return $nets
 }
 
+# Nets with the trunk rule
+# The router keeps a non-default rule's spacing only while it routes that
+# rule's net. New wires beside kept trunk wires broke it in run 26 (131
+# spacing violations on M5 to M7 that sign-off's routing check found and the
+# router did not report), so every net with the trunk rule is routed again
+# with the changed nets.
+proc rule_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # The router can stop with DRT-1231 on a pin whose access a new cell or a
 # kept wire now blocks (u_wbuf.in_data[229]/SI in run 9). The error text
 # reaches only the log, so the pin is read from there, the nets on the cells
@@ -154,6 +170,7 @@ proc neighbour_nets {inst margin} {
 proc route_changed_nets {report passes} {
   global build_dir
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    puts "ECO: wires of [destroy_wires [rule_nets]] trunk-rule nets removed"
     file delete -force $report
     if {![catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]} {
       return 1
