@@ -223,17 +223,25 @@ if {$finished} {
 # cells crowd the west-edge port logic and the SRAM pin edges (143 on run
 # 21's ECO, 35 of them shorts on M2 within 10 um of the west edge), hemmed
 # in by wires that the route keeps. Every net on a cell within 3 um of a
-# violation loses its wires, and one more route of 30 passes gets the room
-# around them. In run 24 that took 43 violations to 1, and a second round
-# with windows of 5 um took that one to none in run 26. Only if that fails
-# too does the block get a full route.
+# violation loses its wires, as do the nets that the violation names, which
+# may only pass over the window on the upper layers, and one more route of
+# 30 passes gets the room around them. In run 24 that took 43 violations to
+# 1, and a second round with windows of 5 um took that one to none in run
+# 26. Only if that fails too does the block get a full route.
 proc window_nets {report margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $report]
-  set boxes [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $file]]
+  set text [read $file]
   close $file
+  set boxes [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text]
   set nets [dict create]
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
   foreach {all x1 y1 x2 y2} $boxes {
     set x_low [expr {int($x1 * $dbu) - $margin * $dbu}]
     set y_low [expr {int($y1 * $dbu) - $margin * $dbu}]
