@@ -63,9 +63,11 @@ foreach inst [$block getInsts] {
 # sets another span for a trial (0 turns the copies off). Parts keep at
 # least clone_least registers (SSF_CLONE_LEAST). With 24, a part of 39 write
 # buffer input registers over 191 um could not split in run 24, and its
-# port registers arrived up to 79 ps after the flop mean.
+# port registers arrived up to 79 ps after the flop mean. Run 29 took 12
+# together with the leaf moves below, and the routed flop spread grew from
+# 128 to 162 ps at SS, so 24 stays until 12 alone has been routed.
 set clone_span [expr {[info exists ::env(SSF_CLONE_SPAN)] ? $::env(SSF_CLONE_SPAN) : 120}]
-set clone_least [expr {[info exists ::env(SSF_CLONE_LEAST)] ? $::env(SSF_CLONE_LEAST) : 12}]
+set clone_least [expr {[info exists ::env(SSF_CLONE_LEAST)] ? $::env(SSF_CLONE_LEAST) : 24}]
 
 proc split_sinks {sinks span least} {
   set xs {}
@@ -316,11 +318,13 @@ puts "Stray sinks moved: $stray_count, local leaf buffers: $local_count"
 # Leaf buffers at their registers
 # The tree builder left some leaf buffers 20 to 40 um from the registers
 # they drive (34 um for u_check's stage-2 leaf in run 24, whose clock pins
-# reached 65 ps at TT over a resistive M5 run). A leaf buffer more than
-# leaf_reach um from the centre of its registers moves to that centre, so
-# that the long wire goes to the net above it, which has few loads
-# (SSF_LEAF_REACH, 0 turns the moves off).
-set leaf_reach [expr {[info exists ::env(SSF_LEAF_REACH)] ? $::env(SSF_LEAF_REACH) : 10}]
+# reached 65 ps at TT over a resistive M5 run). With SSF_LEAF_REACH set, a
+# leaf buffer more than that many um from the centre of its registers
+# moves to that centre, so that the long wire goes to the net above it.
+# It stays off, because in run 29 the nets above the moved leaves of
+# u_rob's bypass select copy made its registers the latest of the block
+# (up to 439 ps at SS after detailed route).
+set leaf_reach [expr {[info exists ::env(SSF_LEAF_REACH)] ? $::env(SSF_LEAF_REACH) : 0}]
 set leaf_moves 0
 foreach net [expr {$leaf_reach > 0 ? [$block getNets] : {}}] {
   set driver [$net getFirstOutput]
