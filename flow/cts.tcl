@@ -63,11 +63,11 @@ foreach inst [$block getInsts] {
 # sets another span for a trial (0 turns the copies off). Parts keep at
 # least clone_least registers (SSF_CLONE_LEAST). With 24, a part of 39 write
 # buffer input registers over 191 um could not split in run 24, and its
-# port registers arrived up to 79 ps after the flop mean. Run 29 took 12
-# together with the leaf moves below, and the routed flop spread grew from
-# 128 to 162 ps at SS, so 24 stays until 12 alone has been routed.
+# port registers arrived up to 79 ps after the flop mean. With 12 (run 31)
+# the flop spread after detailed route fell from 127.6 to 86.3 ps at SS and
+# from 114.0 to 74.8 ps at FF.
 set clone_span [expr {[info exists ::env(SSF_CLONE_SPAN)] ? $::env(SSF_CLONE_SPAN) : 120}]
-set clone_least [expr {[info exists ::env(SSF_CLONE_LEAST)] ? $::env(SSF_CLONE_LEAST) : 24}]
+set clone_least [expr {[info exists ::env(SSF_CLONE_LEAST)] ? $::env(SSF_CLONE_LEAST) : 12}]
 
 proc split_sinks {sinks span least} {
   set xs {}
@@ -323,7 +323,8 @@ puts "Stray sinks moved: $stray_count, local leaf buffers: $local_count"
 # moves to that centre, so that the long wire goes to the net above it.
 # It stays off, because in run 29 the nets above the moved leaves of
 # u_rob's bypass select copy made its registers the latest of the block
-# (up to 439 ps at SS after detailed route).
+# (up to 439 ps at SS after detailed route, against 354 ps for the latest
+# flop of run 31 without the moves).
 set leaf_reach [expr {[info exists ::env(SSF_LEAF_REACH)] ? $::env(SSF_LEAF_REACH) : 0}]
 set leaf_moves 0
 foreach net [expr {$leaf_reach > 0 ? [$block getNets] : {}}] {
