@@ -8,7 +8,7 @@ AXI4-Lite port on its north edge. The ports and registers are specified in Ports
 notes cover what the chip must provide around the block, what it gets from the block, and how
 software drives it.
 
-The block is not signed off. Its latest whole sign-off (run 18) ended SIGNOFF OPEN, and the misses
+The block is not signed off. Its latest whole sign-off (run 24) ended with open misses, and those
 that the chip must allow for are listed under `Known misses and limits`_.
 
 Outline and pins
@@ -16,7 +16,7 @@ Outline and pins
 
 The block is a rectangle 1.5 times taller than wide. The outline was fixed at RTL freeze. The die is
 158.274 x 235.170 um and the core 153.954 x 230.850 um, 2.16 um in from each die edge. The
-specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 18).
+specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 24).
 
 ======  =====  =====  ===========  ===============================================================================
 Edge    Layer  Pins   Pin step     Pins, in order

@@ -89,10 +89,14 @@ puts "ECO: [llength $changed] new or resized cells"
 
 # Nets to route again
 # Every net on a pin of a new or resized cell loses its wires. The rest,
-# the clock tree among them, keep the detailed route as it was.
-proc destroy_wires {nets} {
+# the clock tree among them, keep the detailed route as it was. Clock nets
+# keep theirs in every route short of a full one (below).
+proc destroy_wires {nets {keep_clocks 1}} {
   set removed 0
   foreach net $nets {
+    if {$keep_clocks && ([$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK")} {
+      continue
+    }
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr removed
@@ -115,10 +119,21 @@ puts "ECO: wires of [destroy_wires [dict values $touched]] of [dict size $touche
 # Routing
 # The guides are made again for every net, since repair needed them
 # cleared. Nets that still have wires keep them in detailed routing.
+# The router keeps the trunk rule's spacing only while it routes a trunk
+# net, so new wires beside kept trunk wires on M5 to M7 broke it in run 26
+# (131 violations that sign-off's routing check found and the router did
+# not report). Routing the trunk nets again with the changed nets (run 30)
+# left M5 shorts and rect-only violations that the windows did not clear.
+# Signal nets routed here therefore get guides on M2 to M4 only, below the
+# clock layers, and clock nets keep their wires. The upper layers get no
+# capacity rather than leaving the layer range, because the router stops
+# on a kept wire outside its range (DRT-0415). Global route then sees every
+# net on the lower layers, so it may end with overflow.
 global_connect
 set_routing_resources
+set_global_routing_layer_adjustment M5-M7 1.0
 pin_access
-global_route -congestion_iterations 100
+global_route -congestion_iterations 100 -allow_congestion
 
 proc violation_count {report} {
   set file [open $report]
@@ -146,31 +161,20 @@ proc neighbour_nets {inst margin} {
   return $nets
 }
 
-# Nets with the trunk rule
-# The router keeps a non-default rule's spacing only while it routes that
-# rule's net. New wires beside kept trunk wires broke it in run 26 (131
-# spacing violations on M5 to M7 that sign-off's routing check found and the
-# router did not report), so every net with the trunk rule is routed again
-# with the changed nets.
-proc rule_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # The router can stop with DRT-1231 on a pin whose access a new cell or a
 # kept wire now blocks (u_wbuf.in_data[229]/SI in run 9). The error text
 # reaches only the log, so the pin is read from there, the nets on the cells
-# around it lose their wires, and the route is run again. A route that still
-# stops makes way for the full route below.
+# around it lose their wires, and the route is run again after a new global
+# route. Without it, the second route of run 30 left the nets whose wires
+# had been removed for the first one unrouted (12,800 um of wire short of
+# the block's), and only the windows' global route gave them guides again.
+# A route that still stops makes way for the full route below.
 proc route_changed_nets {report passes} {
   global build_dir
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    puts "ECO: wires of [destroy_wires [rule_nets]] trunk-rule nets removed"
+    if {$attempt > 1} {
+      global_route -congestion_iterations 100 -allow_congestion
+    }
     file delete -force $report
     if {![catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]} {
       return 1
@@ -269,8 +273,9 @@ foreach margin {3 5} {
   }
   puts "ECO: wires of [destroy_wires [window_nets $drc_report $margin]] nets within $margin um of $violations violations removed"
   set_routing_resources
+  set_global_routing_layer_adjustment M5-M7 1.0
   pin_access
-  global_route -congestion_iterations 100
+  global_route -congestion_iterations 100 -allow_congestion
   set finished [route_changed_nets $drc_report 30]
   if {$finished} {
     set violations [violation_count $drc_report]
@@ -285,7 +290,7 @@ if {!$finished || $violations != 0 || ![design_is_routed]} {
       lappend all_nets $net
     }
   }
-  puts "ECO: wires of [destroy_wires $all_nets] nets removed for a full route"
+  puts "ECO: wires of [destroy_wires $all_nets 0] nets removed for a full route"
   foreach net [$block getNets] {
     $net clearGuides
   }

@@ -254,6 +254,51 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router); sign-off routing check: 131 spacing violations to clock trunk nets
      - incremental ECO (43, 1, 0 violations); SIGNOFF FAIL (routing), port skew passed
+   * - 27
+     - run 26's layout, nets of the 131 spacing violations routed again
+     - detailed route (trials, stopped for memory)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - a (signal nets): 16 at pass 3; b (with their trunk nets): 2,971 to 18
+     - the router checks trunk spacing only while it routes the trunk net
+   * - 28
+     - run 24's placement, tree stage with parts of 12 registers
+     - clock tree (trial)
+     - -50.8
+     - -210
+     - -22.3 (FF)
+     - not run
+     - not run
+     - 22 gate copies; own flop spread 65.4 ps at SS in the placement estimate (run 24: 76.9)
+   * - 29
+     - clean checkout of ce01ccd, tree stage of 0172856 (parts of 12, leaf moves)
+     - detailed route (stopped at the ECO)
+     - -70.4
+     - -2,004
+     - -67.6 (FF)
+     - 0
+     - 0
+     - own flop spread 161.5 ps at SS after detailed route (run 24: 127.6); leaf moves turned off
+   * - 30
+     - run 24's detailed route, ECO of fd6e251 (trunk nets routed again)
+     - ECO (trial, stopped at its full route)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 29, 8, 3 (changed nets, windows)
+     - the retry after DRT-1231 left the removed nets unrouted
+   * - 31
+     - run 28's tree stage
+     - detailed route
+     - -16.3
+     - -513
+     - -26.1 (FF)
+     - 0
+     - 0
+     - own flop spread 86.3 ps at SS, 74.8 ps at FF, latest flop 354.4 ps; parts of 12 taken into 08da1bf
 
 Records
 -------
@@ -272,4 +317,5 @@ Records
    third_full_pass
    fourth_full_pass
    fifth_full_pass
+   sixth_full_pass
    status_history

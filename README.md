@@ -77,11 +77,21 @@ the `signoff` command, so no row begins with `tool:`.
   insertion (368.9 ps at SS, target 350 ps). All of the latest flops are the 31 registers above,
   below one clock gate copy whose registers span 191 um; every other branch ends by 317 ps.
 
-Run 26, a trial of the committed ECO (a second window round) on run 24's route, kept the ECO
-incremental and reached setup -15.8 ps at SS, hold met and port skew passed at sign-off, but
-sign-off's routing check found 131 spacing violations between new signal wires and the clock trunk
-nets, which the router did not report (`runs/fifth_full_pass.rst`). That must be solved before the
-next whole run.
+Run 26, a trial of the ECO with a second window round on run 24's route, kept the ECO incremental
+and reached setup -15.8 ps at SS, hold met and port skew passed at sign-off, but sign-off's routing
+check found 131 spacing violations between new signal wires and the clock trunk nets, which the
+router did not report (`runs/fifth_full_pass.rst`). The router keeps the trunk rule's spacing only
+while it routes a trunk net. Routing the trunk nets again with the changed nets (run 30) left
+violations that the windows did not clear, and the stage fell back to a full route. The ECO stage
+now keeps every clock wire and gives the nets it routes guides only on M2 to M4, below the clock
+layers; its first trials (runs 32 and 33) had not finished when these records were written, so the
+trunk spacing after an incremental ECO is still unproven (`runs/sixth_full_pass.rst`).
+
+The tree stage now splits a clock gate's registers into parts of at least 12 (08da1bf). From run 24's
+placement (run 31) that took the flop spread after detailed route from 127.6 to 86.3 ps at SS and
+from 114.0 to 74.8 ps at FF, the latest flop from 391.0 to 354.4 ps, and setup before the ECO from
+-37.3 to -16.3 ps. These are figures before the ECO, not of a whole sign-off, and no whole `make
+signoff` has run on the current commit.
 
 The verdict of run 24 was SIGNOFF FAIL rather than OPEN only because its setup slack and wire length
 no longer matched the figures recorded in `runs/signoff.csv` from run 9. A second sign-off of run
