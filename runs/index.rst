@@ -299,6 +299,24 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0
      - own flop spread 86.3 ps at SS, 74.8 ps at FF, latest flop 354.4 ps; parts of 12 taken into 08da1bf
+   * - 32
+     - run 24's detailed route, ECO of 1ce1ea1 (clock wires kept, guides on M2 to M4)
+     - ECO route (trial, unfinished)
+     - not measured
+     - not measured
+     - not measured
+     - congestion reported
+     - 23 (changed nets); window route stopped on DRT-1231 after 19,553 and 417
+     - no result yet
+   * - 33
+     - run 31's detailed route, ECO of 1ce1ea1
+     - ECO route (trial, unfinished)
+     - -7.7 (repair estimate)
+     - not measured
+     - +5.0 (repair estimate, FF)
+     - congestion reported
+     - 2,999 and 91, then DRT-1231; retry 5,057
+     - 268 changes (48 hold buffers); no result yet
 
 Records
 -------
