@@ -306,7 +306,7 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - not measured
      - not measured
      - congestion reported
-     - 23 (changed nets); window route stopped on DRT-1231 after 19,553 and 417
+     - 23 (changed nets); window route stopped on DRT-1231 after 19,553 and 417; retry 262 after four passes
      - no result yet
    * - 33
      - run 31's detailed route, ECO of 1ce1ea1
@@ -315,7 +315,7 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - not measured
      - +5.0 (repair estimate, FF)
      - congestion reported
-     - 2,999 and 91, then DRT-1231; retry 5,057
+     - 2,999 and 91, then DRT-1231; retry 5,057 to 165 after four passes
      - 268 changes (48 hold buffers); no result yet
 
 Records

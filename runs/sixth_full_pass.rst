@@ -163,17 +163,21 @@ setup -7.7 ps and hold +5.0 ps in repair's estimate):
    Number of violations = 417.      (pass 2)
    [ERROR DRT-1231] Pin u_rob.select_bank0\[37\]$_DFF_P_/SI does not have access point
    ECO: wires of 162 nets around u_rob.select_bank0\[37\]$_DFF_P_/SI removed
+   Number of violations = 262.      (retry, passes 3 and 4)
    run 33:
    Number of violations = 2999.     (route of the changed nets, pass 1)
    Number of violations = 91.       (pass 2)
    [ERROR DRT-1231] Pin u_rob.select_bypass\[248\]$_DFF_P_/SI does not have access point
    ECO: wires of 203 nets around u_rob.select_bypass\[248\]$_DFF_P_/SI removed
    Number of violations = 5057.     (retry after a new global route, pass 1)
+   Number of violations = 110.      (pass 3)
+   Number of violations = 165.      (pass 4)
 
 In both runs the router stopped on DRT-1231 at the start of its third pass, not in its first pin
 access as before, on the scan-in pin of a reorder-buffer select register. Run 32's route of the
 changed nets ended with 23 violations, among them two M6 minimum-width and three M6 rect-only
 violations although no new guide reached M6. Both runs were still routing their retries when these
-records were written, so neither has a result yet, and the stage is unproven. Its global route sees
+records were written, with 262 and 165 violations left after four passes and no steady fall, so
+neither has a result yet, and the stage is unproven. Its global route sees
 every net on M2 to M4 and reports congestion, and the windows start from many more violations than
 before (19,553 against 11,172 in run 30).
