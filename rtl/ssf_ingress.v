@@ -97,10 +97,19 @@ module ssf_ingress (
   wire read_want  = ar_candidate & read_can;
   wire write_want = aw_candidate & write_can;
 
-  assign take_read  = read_want & (~write_want | prefer_read);
-  assign take_write = write_want & (~read_want | ~prefer_read);
+  // The take strobes are kept as nets of their own, so that the late root-port valids reach every
+  // consumer through the same few gates and synthesis does not fold them into the counters below.
+  (* keep *) wire take_read_strobe  = read_want & (~write_want | prefer_read);
+  (* keep *) wire take_write_strobe = write_want & (~read_want | ~prefer_read);
+
+  assign take_read  = take_read_strobe;
+  assign take_write = take_write_strobe;
 
   wire take = take_read | take_write;
+
+  // Stage 1 is clocked only in a cycle with a take, where this select equals take_write. It leaves out
+  // the last gate of the strobe: the direction that the merge prefers loses only when it has no request.
+  (* keep *) wire load_write = prefer_read ? ~read_want : write_want;
 
   wire aw_skid_next = aw_candidate & ~take_write;
   wire ar_skid_next = ar_candidate & ~take_read;
@@ -131,15 +140,20 @@ module ssf_ingress (
   // Write credits
   // A write is counted from its merge until the write buffer releases its decision, which keeps the
   // buffer's decision queue from overflowing when addresses run far ahead of their data.
-  wire [5:0] writes_after = writes_pending + {5'd0, take_write} - {5'd0, write_release};
+  // Both outcomes are kept as their own nets with the take strobe selecting between them, or synthesis
+  // folds the strobe into the count's carry chain.
+  (* keep *) wire [5:0] writes_if_take = writes_pending + 6'd1 - {5'd0, write_release};
+  (* keep *) wire [5:0] writes_if_idle = writes_pending - {5'd0, write_release};
+  (* keep *) wire       credit_if_take = (writes_if_take != WRITE_CREDITS[5:0]);
+  (* keep *) wire       credit_if_idle = (writes_if_idle != WRITE_CREDITS[5:0]);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       writes_pending <= 6'd0;
       write_credit <= 1'b1;
     end else begin
-      writes_pending <= writes_after;
-      write_credit <= (writes_after != WRITE_CREDITS[5:0]);
+      writes_pending <= take_write ? writes_if_take : writes_if_idle;
+      write_credit <= take_write ? credit_if_take : credit_if_idle;
     end
   end
 
@@ -171,8 +185,8 @@ module ssf_ingress (
   end
 
   // Stage 1
-  wire [REQUEST_BITS-1:0] merged = take_write ? aw_request : ar_request;
-  wire [6:0]              tag    = take_write ? {1'b0, wtag_next} : rtag_next;
+  wire [REQUEST_BITS-1:0] merged = load_write ? aw_request : ar_request;
+  wire [6:0]              tag    = load_write ? {1'b0, wtag_next} : rtag_next;
   wire                    stage_clock;
 
   ssf_icg u_stage_gate (

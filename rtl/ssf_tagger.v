@@ -565,13 +565,20 @@ module ssf_tagger (
             wire [SLOT_BITS-1:0] slots_kept = slots_used - {{(SLOT_BITS-1){1'b0}}, issue}
                                               - {{(SLOT_BITS-1){1'b0}}, decided_refuse};
 
+            // Both outcomes are kept as their own nets with the take strobe selecting between them, or
+            // synthesis folds the strobe into the count's carry chain, and a root-port valid reaches the
+            // count through seven gates after the merge (the worst setup path of the seventh full pass).
+            (* keep *) wire [SLOT_BITS-1:0] slots_if_take = slots_kept + SLOT_ONE;
+            (* keep *) wire slot_free_if_take = slots_kept < SLOTS - SLOT_ONE;
+            (* keep *) wire slot_free_if_idle = slots_kept < SLOTS;
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     slots_used <= {SLOT_BITS{1'b0}};
                     slot_free <= 1'b1;
                 end else begin
-                    slots_used <= slots_kept + {{(SLOT_BITS-1){1'b0}}, take};
-                    slot_free <= take ? (slots_kept < SLOTS - SLOT_ONE) : (slots_kept < SLOTS);
+                    slots_used <= take ? slots_if_take : slots_kept;
+                    slot_free <= take ? slot_free_if_take : slot_free_if_idle;
                 end
             end
 

@@ -1025,7 +1025,10 @@ module ssf_tb;
       fail("the hazard cases were not exercised often enough to mean anything");
     end
 
+    // Both tag pools, so that the hold rules of each direction meet every state of the per-tag
+    // compare here as well as in the tags case
     occupancy_sweep(1'b0);
+    occupancy_sweep(1'b1);
     mesh.reorder_percent = 90;
     mesh.latency_min = 1;
     mesh.latency_max = 40;
