@@ -315,6 +315,136 @@ foreach root_name $branch_roots {
 }
 puts "Stray sinks moved: $stray_count, local leaf buffers: $local_count"
 
+# Sinks across a macro
+# The tree builder left leaf buffers in the channel east of the reorder
+# buffer's west column for registers in the 10 um channel west of it (runs
+# 31 and 34: 30 clock pins over 80 ps at SS on three leaves, up to 184 ps
+# on u_ingress.req_prot[0]). Such a leaf net must go round the macro or over
+# it, since the macros block M1 to M4, and it was routed 125 um long, 84 um
+# of it on M3, for registers 24 to 33 um away. A sink whose straight line to
+# its leaf buffer crosses a macro therefore gets a local leaf on its own
+# side, fed like the far strays above. A leaf left without registers is
+# removed with its net.
+proc crosses_box {x0 y0 x1 y1 box} {
+  lassign $box left bottom right top
+  set t0 0.0
+  set t1 1.0
+  foreach {p q} [list [expr {-($x1 - $x0)}] [expr {$x0 - $left}] [expr {$x1 - $x0}] [expr {$right - $x0}] \
+                      [expr {-($y1 - $y0)}] [expr {$y0 - $bottom}] [expr {$y1 - $y0}] [expr {$top - $y0}]] {
+    if {$p == 0} {
+      if {$q < 0} {
+        return 0
+      }
+      continue
+    }
+    set t [expr {double($q) / $p}]
+    if {$p < 0} {
+      set t0 [expr {max($t0, $t)}]
+    } else {
+      set t1 [expr {min($t1, $t)}]
+    }
+    if {$t0 > $t1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set across_count 0
+set across_leaves 0
+set emptied_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set leaf_buffer [$driver getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found buffer_x buffer_y
+  set across {}
+  set sink_total 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG|INV)} [$master getName]]} {
+      set across {}
+      break
+    }
+    incr sink_total
+    lassign [$iterm getAvgXY] found x y
+    foreach box $macro_boxes {
+      if {[crosses_box $buffer_x $buffer_y $x $y $box]} {
+        lappend across [list $iterm $x $y]
+        break
+      }
+    }
+  }
+  if {[llength $across] == 0} {
+    continue
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  while {[llength $across] > 0} {
+    lassign [lindex $across 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $across {
+      lassign $sink iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 30 * $dbu} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set across $rest
+    set local [odb::dbNet_create $block "[$net getName]_local$local_count"]
+    $local setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] \
+      "[$leaf_buffer getName]_local_buffer$local_count"]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $local
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $local
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Local leaf %s for %d sinks across a macro from %s" [$local getName] [llength $group] \
+      [$leaf_buffer getName]]
+    incr across_count [llength $group]
+    incr local_count
+    incr across_leaves
+  }
+  set left 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr left
+    }
+  }
+  if {$left == 0} {
+    puts "Leaf [$leaf_buffer getName] has no register left and is removed"
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $net
+    incr emptied_leaves
+  }
+}
+puts "Sinks across a macro: $across_count, on $across_leaves local leaves, $emptied_leaves leaves removed"
+
 # Leaf buffers at their registers
 # The tree builder left some leaf buffers 20 to 40 um from the registers
 # they drive (34 um for u_check's stage-2 leaf in run 24, whose clock pins
