@@ -101,6 +101,59 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_pin_swap
 set_case_analysis 0 [get_ports scan_en]
 
+# Slew on the routed parasitics
+# repair_design judges the nets it examines from their placement estimate,
+# and it left nets whose extracted slew was over the library's 320 ps (run
+# 34: the scan-out net of u_rob.capture_data[48] at 394 ps before the ECO
+# and 399 ps after it, and four nets between 298 and 319 ps that the ECO's
+# route took over the limit). A net whose extracted slew reaches 90% of
+# the limit on any pin therefore gets a buffer beside its driver, which
+# then drives the long wire. Clock nets, nets with a port and nets driven
+# by a buffer or inverter are left out: on a buffer tree a new buffer at
+# the driver only slows the tree (a trial on run 34's scan enable tree took
+# its registers from 298 to 441 ps).
+set slew_limit 320.0
+set dbu [$block getDbUnitsPerMicron]
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+sta::with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set_max_transition $slew_limit [current_design]
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "ECO slew pass: no pin $pin_name in the slew report"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set net_name [get_full_name $net]
+  if {[lsearch -exact $slew_nets $net_name] < 0} {
+    lappend slew_nets $net_name
+  }
+}
+set slew_buffers 0
+foreach net_name $slew_nets {
+  set db_net [$block findNet $net_name]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -net $net_name -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buffer$slew_buffers -net_name eco_slew_net$slew_buffers
+  puts "ECO slew pass: buffer on $net_name"
+  incr slew_buffers
+}
+puts "ECO slew pass: [llength $slew_nets] nets at 90% of the slew limit, $slew_buffers buffers"
+
 # Only new and resized cells move in legalization
 set changed {}
 set locked {}
