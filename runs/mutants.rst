@@ -30,3 +30,38 @@ After the new cases both draws catch every mutant (30 of 30 and 20 of 20), and t
 9.2 s of simulation together. Coverage with the new cases (commit 4f8f2ce) is 99.7% of lines and
 99.2% of branches. The two lines left uncovered are the saturation of the unexpected-response
 counter, which no run of under 40 s can reach.
+
+Second draw after the kept take strobes
+---------------------------------------
+
+The draw follows the RTL's lines, so the kept take strobes and slot counts (commit b799ae0) gave a
+new set of mutants. ``make mutants`` on that RTL with the old bench (the control draw shown)::
+
+    PASS  mutants      2 of 2 items passed, 260 s
+            note: survivor 110 (control): rtl/ssf_tagger.v:550: 'recent_high[index / 8] & recent_low[index % 8]'
+            stuck at 0 as the condition of 'if (...) begin', in the logic of u_tagger.channel[1].tag_key
+
+The survivor sits in the write pool's per-tag compare. The draw runs each mutant on one case, and
+for this one it picked the hazards case, whose occupancy sweep covered only the read pool. A first new case (eight same-ID write pairs to one line with a write of another ID between
+them) did not catch it, and it moved the hazards case's random traffic so that mutant 2 of the same
+draw (``recent_conflict`` inverted in the write pool's ``kept_next``), which the old case had caught,
+survived as well. That case was dropped for the two below.
+
+=============================================================  ==================================================
+Survivor                                                       New bench case
+=============================================================  ==================================================
+write pool: ``recent_conflict`` inverted in ``kept_next``      the hazards case sweeps the write pool's
+                                                               occupancy as well as the read pool's
+write pool: the per-tag store's write stuck at 0               the same hold with all but five to one tags busy
+=============================================================  ==================================================
+
+The occupancy sweep of the write pool does not catch the second survivor: the tags case, which runs
+that sweep, passed with it by hand (``test=tags`` with ``+signoff_mutant=110`` on the draw's build).
+The new case fails it::
+
+    ERROR cycle 149756: mesh AW tag 62 issued while an older write of ID 20 (request 41412 tag 47
+    addr 000000394000 cache 3) is outstanding: write request 41414 id 20 ...
+    BENCH FAIL
+
+With both cases, ``make mutants`` catches 30 of 30 and 20 of 20 again; the bench figures are
+unchanged, and the hazards case runs 151,419 cycles (110,865 before).

@@ -957,6 +957,44 @@ module ssf_tb;
     end
   endtask
 
+  // A1 with all but a few tags of a pool busy. The fillers hold every tag but five to one, A1 takes
+  // one of those left and stays on the mesh, and the fillers are released; a request of another ID
+  // and one to the line of A1 follow. The last must wait for A1, which by then only the stored tag
+  // of A1 can tell it. Which tags are left depends on the pool's order of hand-out. This case
+  // reaches stored-tag states that the occupancy sweep does not: a mutant whose write-tag store
+  // was never written survived the sweep and fails here (A1 in write tag 47).
+  task automatic full_pool_holds(bit write);
+    int tags;
+    bit [5:0] id_a;
+    bit [5:0] id_b;
+    bit [47:0] page_a;
+    bit [47:0] line_b;
+    tags = write ? 64 : 128;
+    for (int fill = tags - 5; fill < tags; fill++) begin
+      id_a = 6'(fill % 40);
+      id_b = 6'(40 + fill % 16);
+      page_a = AREA_REALM + 48'h8_0000 + 48'(id_a) * 48'h1000;
+      line_b = AREA_REALM + 48'h8_0000 + 48'(id_b) * 48'h1000 + 48'hC0;
+      rp.r_hold = !write;
+      rp.b_hold = write;
+      mesh.latency_min = 1;
+      mesh.latency_max = 4;
+      for (int i = 0; i < fill; i++) begin
+        push_request(write, 6'(56 + i % 8), AREA_ROOT + 48'h4_0000 + 48'(i * 64), 4'h3);
+      end
+      wait_quiet_mesh(write, fill);
+      mesh.latency_min = 60;
+      mesh.latency_max = 60;
+      issue_unheld(write, id_a, page_a, 4'h3, "A1 beside a nearly full pool");
+      rp.r_hold = 1'b0;
+      rp.b_hold = 1'b0;
+      wait_cycles(10);
+      issue_unheld(write, id_b, line_b, 4'h3, "a request of another ID after A1");
+      push_request(write, id_a, page_a, 4'h3);
+      wait_quiet(3000);
+    end
+  endtask
+
   // Waits until the fillers have been issued to the mesh and answered there
   task automatic wait_quiet_mesh(bit write, int count);
     int waited;
@@ -1029,6 +1067,8 @@ module ssf_tb;
     // compare here as well as in the tags case
     occupancy_sweep(1'b0);
     occupancy_sweep(1'b1);
+    full_pool_holds(1'b0);
+    full_pool_holds(1'b1);
     mesh.reorder_percent = 90;
     mesh.latency_min = 1;
     mesh.latency_max = 40;
