@@ -29,8 +29,10 @@ report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
 # Cells as routed
 set masters_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # Names of a net's pins, sorted, to find the nets that the repair rewired
@@ -189,10 +191,27 @@ puts "ECO: [llength $changed] new or resized cells"
 # the west-edge input nets. So the block is routed again in full here, on
 # the guides of the global route stage for every net whose pins the repair
 # left as they were, and on a new global route for the rest.
-set changed_names [dict create]
-foreach inst $changed {
-  dict set changed_names [$inst getName] 1
+# A cell that only changed its threshold voltage, in place, keeps the
+# pins of its old master, so its nets keep their guides too. In run 34 a
+# VT swap of one load sent rp_bvalid's net to a new global route with 2.7
+# times the wire capacitance, and its slew went from 97 to 339 ps.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
 }
+set changed_names [dict create]
+set vt_swaps 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [vt_base [dict get $masters_before $name]] eq [vt_base [[$inst getMaster] getName]]
+      && [dict get $places_before $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr vt_swaps
+    continue
+  }
+  dict set changed_names $name 1
+}
+puts "ECO: $vt_swaps cells changed only their threshold voltage in place"
 set kept {}
 set rerouted 0
 foreach net [$block getNets] {
