@@ -8,15 +8,15 @@ AXI4-Lite port on its north edge. The ports and registers are specified in Ports
 notes cover what the chip must provide around the block, what it gets from the block, and how
 software drives it.
 
-The block is not signed off. Its latest whole sign-off (run 34) ended with open misses, and those
-that the chip must allow for are listed under `Known misses and limits`_.
+The block is not signed off. Release 1.0 is run 38 (release notes), whose whole sign-off ended with
+open misses, and those that the chip must allow for are listed under `Known misses and limits`_.
 
 Outline and pins
 ----------------
 
 The block is a rectangle 1.5 times taller than wide. The outline was fixed at RTL freeze. The die is
 158.274 x 235.170 um and the core 153.954 x 230.850 um, 2.16 um in from each die edge. The
-specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 34).
+specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 38).
 
 ======  =====  =====  ===========  ===============================================================================
 Edge    Layer  Pins   Pin step     Pins, in order
@@ -46,12 +46,12 @@ registers. The port budgets below count from the same mean.
 ======  ============================  =================================
 Corner  Insertion to give the chip    Insertion of ``cfg_clk`` (mean)
 ======  ============================  =================================
-SS      279.6 ps                      287.0 ps
-TT      220.0 ps                      223.5 ps
-FF      191.2 ps                      192.3 ps
+SS      266.1 ps                      263.9 ps
+TT      208.2 ps                      205.3 ps
+FF      179.6 ps                      176.2 ps
 ======  ============================  =================================
 
-These are the mean clock arrivals at the core registers of run 34 on the extracted layout, from
+These are the mean clock arrivals at the core registers of run 38 on the extracted layout, from
 sign-off's port skew check (all three corners) and the block's own clock check
 (``scripts/clock_groups.tcl``, ``make check-clock``, SS and FF), which gives insertion and skew per
 sink group. Skew is the spread of the arrivals midway between early and late, and the latest
@@ -61,15 +61,14 @@ arrival is the insertion that the targets limit. ``make views`` writes the same 
 =============================  ======  =========  =========  ===========  =========  =========  ===========
 Sink group                     Sinks   Mean, SS   Skew, SS   Latest, SS   Mean, FF   Skew, FF   Latest, FF
 =============================  ======  =========  =========  ===========  =========  =========  ===========
-core flops                     17,256  279.6 ps   82.4 ps    350.3 ps     191.2 ps   73.9 ps    256.6 ps
-SRAM clock pins                31      242.9 ps   54.5 ps    290.5 ps     165.9 ps   46.6 ps    204.2 ps
-divided domain (``cfg_clk``)   204     287.0 ps   10.0 ps    313.8 ps     192.3 ps   8.9 ps     210.9 ps
+core flops                     17,256  266.1 ps   88.2 ps    347.0 ps     179.6 ps   66.9 ps    239.1 ps
+SRAM clock pins                31      217.1 ps   41.6 ps    251.6 ps     143.4 ps   30.9 ps    169.9 ps
+divided domain (``cfg_clk``)   204     263.9 ps   11.0 ps    288.8 ps     176.2 ps   9.7 ps     194.5 ps
 =============================  ======  =========  =========  ===========  =========  =========  ===========
 
 The targets are 80 ps of skew at the core flops, 350 ps of insertion to core sinks and 420 ps through
-the divider. The flop skew and the core insertion at SS miss them by 2.4 ps and 0.3 ps. The SRAM
-clock pins are meant to run about 50 ps ahead of the flop mean, and they run 36.7 ps ahead at SS and
-25.3 ps at FF.
+the divider. The flop skew at SS misses its target by 8.2 ps; the rest pass. The SRAM clock pins are
+meant to run about 50 ps ahead of the flop mean, and they run 49.0 ps ahead at SS and 36.2 ps at FF.
 
 The 550 MHz configuration clock ``cfg_clk`` is divided from ``clk`` inside the block by a clock gate
 that passes every other pulse, and it is not available at the boundary. The ``div_phase`` output, a
@@ -186,10 +185,11 @@ power grid into the sign-off configuration.
 
 The specification's static drop limit is 3% on each rail inside the block, measured from those
 feed points. The drop of the chip's own grid to the bumps adds to it and must be budgeted on top.
-Run 34 gave 1.43% on VDD and 2.55% (17.8 mV) on VSS, with the activity of the sustained workload.
+Run 38 gave 1.68% (11.7 mV) on VDD and 2.40% (16.8 mV) on VSS, with the activity of the sustained
+workload.
 
-The power of that workload was 172.1 mW at TT in run 34 (171.9 mW in run 18, of which 123.8 mW was
-in the macros; run 34's share of the macros was not read out). The macros have only typical Liberty
+The power of that workload was 171.1 mW at TT in run 38 (171.9 mW in run 18, of which 123.8 mW was
+in the macros; run 38's share of the macros was not read out). The macros have only typical Liberty
 views, and sign-off charges each macro its Liberty power plus the estimate below, so the macro power
 and the drop figures are estimates.
 
@@ -334,15 +334,15 @@ keeps its verdict line, so it shows a miss of the skew or insertion targets as F
 Known misses and limits
 -----------------------
 
-These come from the sign-off pending list and the figures of run 34.
+These come from the sign-off pending list and the figures of run 38.
 
 ==========================  ==============================================  ==============================================================
-Item                        Figure (run 34)                                 What it means for the chip
+Item                        Figure (run 38)                                 What it means for the chip
 ==========================  ==============================================  ==============================================================
-setup, ``func``, SS         -32.9 ps on 83 of 36,306 endpoints              the block does not yet close 1.1 GHz at SS with 5% OCV, on paths from ``rp_awvalid`` into the tagger's slot allocation and the ingress request registers. TT and FF meet it
-cell slew                   9 pins over 0.32 ns at SS, 1 at TT and FF       internal
-clock-pin slew              183.1 ps at TT on 36 of 17,460 pins (limit 60)  internal, on west-edge registers of the ingress stage
-flop skew, insertion        82.4 ps, 350.3 ps at SS (targets 80, 350)       the chip tree must use the insertion in `Clocks`_, not the target
+setup, ``func``, SS         -41.6 ps on 7 of 36,295 endpoints               the block does not yet close 1.1 GHz at SS with 5% OCV, on paths into the enable of the tagger's queue-head clock gate. TT and FF meet it
+cell slew                   8 pins over 0.32 ns at SS, TT and FF            internal, on one net of the tagger's queue head
+clock-pin slew              131.2 ps at TT on 19 of 17,460 pins (limit 60)  internal, on reorder-buffer select registers at the west edge
+flop skew                   88.2 ps at SS (target 80)                       the chip tree must use the insertion in `Clocks`_, not the target
 SRAM views                  typical only                                    SRAM timing arcs, macro power and drop figures are estimates
 parasitics                  one extraction for SS and FF                    corner spread of the wires is not in the SPEF
 ==========================  ==============================================  ==============================================================

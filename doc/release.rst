@@ -1,58 +1,73 @@
-Release 1.0 (candidate)
-=======================
+Release 1.0
+===========
 
-This is the candidate for release 1.0 of ``ssf``: the best routed database that closure has reached,
-with the views that chip integration takes. Release 1.0 itself comes once closure has either passed
-or stopped at misses that three different attempts have left, and it has not stopped yet. The block
-is **not signed off**: the whole sign-off of the release build ended
-SIGNOFF OPEN (25 passed; open: slack, clocks, electrical), and the release bars (``signoff run --release`` on the same build) ended SIGNOFF FAIL. The misses
-are listed below, each with its figure and cause, and stand in ``signoff/pending``.
+Release 1.0 of ``ssf`` is the routed block of run 38, with the views that chip integration takes. It
+comes from the best routed database that closure has reached, now that every miss has had at least
+three different attempts (run record Eighth full pass, Where closure stands); closure goes on after
+it. The block is **not signed off**: the whole sign-off of the release build ended SIGNOFF OPEN
+(25 passed; open: slack, clocks, electrical), and the release bars (``signoff run --release`` on the
+same build) ended SIGNOFF FAIL on the same three groups. The misses are listed below, each with its
+figure and cause, and stand in ``signoff/pending``.
 
 Build
 -----
 
-============================  ==============================================================
-Release commit                34a29e9 (the build's scripts; the commits after it change only documents and records)
-Run                           run 34, ``make signoff`` on a clean clone (run record Seventh full pass)
-Sign-off                      SIGNOFF OPEN: 25 passed; slack, clocks and electrical open on the pending list; the recorded figures matched
-Release bars                  SIGNOFF FAIL: 25 passed; slack, clocks and electrical failed on the open items below, which the release bars do not accept as pending; the recorded figures matched
-============================  ==============================================================
+============================  ==================================================================
+Release commit                a7134db (the flow and bench of ec1c335, with run 38's pending list
+                              and recorded figures; the commits after it change only documents
+                              and records)
+Run                           run 38, ``make signoff`` on a clean clone (run record Eighth full
+                              pass)
+Sign-off                      SIGNOFF OPEN: 25 passed; slack, clocks and electrical open on the
+                              pending list (``signoff run --record`` on the build, which wrote
+                              ``runs/signoff.csv``)
+Release bars                  SIGNOFF FAIL: 26 passed; slack, clocks and electrical failed on the
+                              open items below, which the release bars do not accept as pending;
+                              the recorded figures matched
+============================  ==================================================================
 
-Run 34 cloned be5a1d2 and was fast-forwarded twice while it ran: to ef665b9 before its ECO stage
-(only ``flow/eco.tcl`` changed) and to 34a29e9 before its sign-off (only ``signoff/pending`` and
-``runs/signoff.csv`` changed), so every stage ran the scripts of 34a29e9. ``make signoff`` from a
-clean checkout of 34a29e9 is expected to repeat it, since the flow runs at pinned thread counts and
-run 34 repeated the trial runs 31 and 35 stage for stage. The clone stood outside the project's
-folder, so sign-off's comparison with the locked limits had nothing to compare there (not
-applicable); the locked limits file is the committed one, and the project's own checkout passes
-that comparison.
+Run 38 cloned c63b5a0 and was fast-forwarded to ec1c335 during its global route stage; that changed
+only ``flow/eco.tcl`` (the rule that keeps the guides of cells that only swapped their threshold
+voltage), the bench (two new parts of the hazards case) and a run record, so its ECO, own checks and
+sign-off ran the scripts and bench of ec1c335, and every stage before the ECO ran scripts that
+ec1c335 holds unchanged. ``make signoff`` ran every stage, the views and every own check; its own
+sign-off step was then killed by the kernel's out-of-memory handler, while the ``--record`` and
+``--release`` runs shared the machine with it. Those two ran whole on the same build, each in its own
+folder, and their verdicts are the ones above. The ``--record`` run read run 34's pending list, whose
+rows name the same three failing items. The clone stood outside the project's folder, so
+sign-off's comparison with the locked limits was not applicable to the release run; the ``--record``
+run, from the project's checkout, passed it.
 
 Signed off and passing
 ----------------------
 
-- Function: the bench with its latency and throughput goals, coverage (99.7% of lines, 99.2% of
+- Function: the bench with its latency and throughput goals, coverage (99.7% of lines, 99.3% of
   branches, no exclusion), mutants (30 of 30 and 20 of 20), equivalence of the final netlist to the
   synthesised one, and gate-level simulation of both netlists.
 - Layout: sign-off's routing check (no open, short or rule violation), the DRC deck, LVS, static drop
-  (1.43% on VDD and 2.55% on VSS against 3%), the size bar and the fixed outline (37,221.3 um2).
-- Timing: hold at SS, TT and FF in the ``func`` and ``shift`` modes, setup at TT and FF, and setup in
-  the ``shift`` mode; port skew within 45 ps of the mean clock arrival at every corner.
-- Own checks: insertion through the divider (313.8 ps at SS), hold buffers (4.94% of cell area), SLVT
-  share (9.2%), scan flush of all 16 chains, four-state reset, and the planted faults of each.
+  (1.68% on VDD and 2.40% on VSS against 3%), the size bar and the fixed outline (37,221.3 um2).
+- Timing: hold at SS, TT and FF in the ``func`` and ``shift`` modes (+1.6 ps at worst), setup at TT
+  and FF, and setup in the ``shift`` mode; port skew within 45 ps of the mean clock arrival at every
+  corner (43.9 ps at most).
+- Own checks: core insertion (347.0 ps at SS, 239.1 ps at FF), insertion through the divider
+  (288.8 ps at SS), the macros' clock 49.0 ps ahead of the flop mean at SS, hold buffers (4.28% of
+  cell area), SLVT share (9.3%), scan flush of all 16 chains, four-state reset, and the planted
+  faults of each.
 
 Open
 ----
 
-Each stands in ``signoff/pending`` with its figure and cause, and the run record Seventh full pass
+Each stands in ``signoff/pending`` with its figure and cause, and the run record Eighth full pass
 lists the attempts behind it.
 
-- Setup in the ``func`` mode at SS: -32.9 ps on 83 of 36,306 endpoints (TNS -0.88 ns), on paths from
-  ``rp_awvalid`` into the tagger's slot allocation and the ingress request registers.
-- Cell slew: 9 pins over 0.32 ns at SS (worst 0.399 ns), 1 at TT and FF.
-- Clock-pin slew at TT: 183.1 ps on 36 of 17,460 pins (limit 60 ps), west-edge registers of the
-  ingress stage.
-- Own clock check at SS: flop skew 82.4 ps (target 80 ps) and core insertion 350.3 ps (target
-  350 ps); both pass at FF.
+- Setup in the ``func`` mode at SS: -41.6 ps on 7 of 36,295 endpoints (TNS -0.10 ns), into the
+  enable of the tagger's queue-head clock gate through one buffer-driven net of 28 loads at 390 ps of
+  slew. Run 34 had a smaller worst slack (-32.9 ps) on 83 endpoints (TNS -0.88 ns).
+- Cell slew: 8 pins over 0.32 ns at SS, TT and FF, all on that net.
+- Clock-pin slew at TT: 131.2 ps on 19 of 17,460 pins (limit 60 ps), reorder-buffer select registers
+  west of the reorder buffer's west column of SRAMs, on leaves whose buffers stand east of it.
+- Own clock check at SS: flop skew 88.2 ps (target 80 ps), on the same registers; it passes at FF
+  (66.9 ps).
 
 Views
 -----
@@ -73,8 +88,10 @@ repository. They are:
   database, with every number resolved;
 - ``ssf_clock.rpt``: insertion and skew per sink group at SS and FF.
 
-The integration notes (Hand-off views, Clocks, Known misses and limits) describe each view and
-the figures of this release.
+To build them, check out the release commit and run ``make views`` (or ``make signoff`` for the
+views and the whole sign-off); the flow repeats at its pinned thread counts. The integration notes
+(Hand-off views, Clocks, Known misses and limits) describe each view and the figures of this
+release.
 
 Known limits
 ------------

@@ -732,12 +732,13 @@ These are known and not yet closed.
   ID run at half rate (design review R2-5).
 * A high-half granule write commits whatever low half is staged (design review S-4).
 * ``ssf_rob`` and ``ssf_bresp`` carry the same round-robin search tree as separate code.
-* The block is not signed off. Its latest whole sign-off (run 34) ends with setup (-32.9 ps at SS),
-  cell slew (9 pins at SS) and clock-pin slew (183.1 ps at TT on 36 pins) over their limits, each
-  listed with its figure in the sign-off pending list, and the flop skew (82.4 ps) and the core
-  insertion (350.3 ps at SS) just over the clock tree targets. Hold, port skew and static drop pass
-  (run record of the seventh full pass).
-* The worst setup paths start at ``rp_awvalid``, which reaches the tagger's slot allocation and the
-  ingress request registers in the cycle it arrives, through some 18 gates after its 410 ps budget.
+* The block is not signed off. Release 1.0 (run 38) ends with setup (-41.6 ps at SS on 7
+  endpoints), cell slew (8 pins on one net) and clock-pin slew (131.2 ps at TT on 19 pins) over
+  their limits, each listed with its figure in the sign-off pending list, and the flop skew
+  (88.2 ps at SS) over the clock tree target. Hold, port skew, core insertion and static drop pass
+  (run record of the eighth full pass).
+* The worst setup paths end at the enable of the tagger's queue-head clock gate, whose clock
+  arrives early in the tree, behind a buffer-driven net of 28 loads. The paths from ``rp_awvalid``,
+  the worst of run 34, now reach each register through the take strobe and one multiplexer.
 * The scan flush simulation covers shift only. Capture cycles are left to timing in the ``shift``
   mode, and the simulation uses zero-delay RVT models for every threshold voltage.

@@ -335,6 +335,33 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 58 (ECO's global route, allowed)
      - 0
      - 105,133 cells, 14,885 um2 of cells; routing check, deck and LVS pass; port skew passes; clock-pin slew 183.1 ps (36 pins); flop skew 82.4 ps, latest flop 350.3 ps (SS); its --record is runs/signoff.csv
+   * - 36
+     - clean checkout of 52aea5b (run 34's flow)
+     - ECO's detailed route, stopped
+     - -16.3 (detailed route)
+     - -513
+     - -26.1 at FF (detailed route)
+     - 0
+     - 2,278 (ECO pass 3, stopped)
+     - repeated run 34 stage for stage; stopped to give run 38 the cores (run record Eighth full pass)
+   * - 37
+     - run 31's placement, tree stage of 7ca32bd
+     - global route
+     - -42.3
+     - -723
+     - -6.1 at FF
+     - 0
+     - n/a
+     - local leaves for sinks across a macro: flop spread 82.4 ps and latest flop 343.7 ps at SS, no port register over 45.45 ps (trial report at global route)
+   * - 38
+     - clean checkout of c63b5a0, ECO of ec1c335
+     - GDS, whole sign-off
+     - -41.6 (sign-off)
+     - -103
+     - +1.6 (sign-off)
+     - 0
+     - 0 (router after the ECO)
+     - 92,123 cells, 14,817 um2 of cells, 800,102 um of wire; clock-pin slew 131.2 ps (19 pins), 8 slew pins on one net, flop skew 88.2 ps and latest flop 347.0 ps at SS; ``--record`` SIGNOFF OPEN, ``--release`` SIGNOFF FAIL; release 1.0
 
 Records
 -------
@@ -355,4 +382,5 @@ Records
    fifth_full_pass
    sixth_full_pass
    seventh_full_pass
+   eighth_full_pass
    status_history

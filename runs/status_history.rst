@@ -61,7 +61,12 @@ not reported. Routing the trunk nets with the changed nets (run 30) and holding 
 the clock layers (runs 32 and 33) did not end clean. Run 31 took the tree with parts of 12 to
 detailed route: flop spread 86.3 ps and latest flop 354.4 ps at SS, setup -16.3 ps before the ECO.
 Runs 34 and 35 replaced the incremental route with a full route on kept guides (run record Seventh
-full pass).
+full pass): run 34, ``make signoff`` on a clean checkout, ended SIGNOFF OPEN with setup -32.9 ps on 83
+endpoints, 9 slew pins at SS, clock-pin slew 183.1 ps on 36 pins, flop skew 82.4 ps and insertion
+350.3 ps at SS, and hold and port skew met. Run 38 (run record Eighth full pass) kept the take strobes
+as nets of their own in the RTL, gave sinks across a macro a local leaf, and added a slew pass and a
+rule for VT swaps to the ECO: setup -41.6 ps on 7 endpoints, 8 slew pins on one net, clock-pin slew
+131.2 ps on 19 pins, flop skew 88.2 ps with insertion met; it is release 1.0.
 
 Routed layout picture
 ---------------------
