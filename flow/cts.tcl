@@ -350,6 +350,23 @@ proc crosses_box {x0 y0 x1 y1 box} {
   return 1
 }
 
+# The tree builder hangs dummy loads (an inverter or buffer whose output
+# drives nothing) on some leaves to balance them. They stay on their leaf
+# and do not make it a lower level of the tree: in run 38 three leaves of
+# west-channel registers, each with one dummy load, were passed over and
+# kept the block's worst clock-pin slew (131.2 ps at TT).
+proc is_dummy_load {inst} {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -377,6 +394,9 @@ foreach net [$block getNets] {
       continue
     }
     set master [[$iterm getInst] getMaster]
+    if {[is_dummy_load [$iterm getInst]]} {
+      continue
+    }
     if {[$master isBlock] || [regexp {^(BUF|ICG|INV)} [$master getName]]} {
       set across {}
       break
@@ -431,13 +451,21 @@ foreach net [$block getNets] {
     incr across_leaves
   }
   set left 0
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      incr left
+      if {[is_dummy_load [$iterm getInst]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        incr left
+      }
     }
   }
   if {$left == 0} {
-    puts "Leaf [$leaf_buffer getName] has no register left and is removed"
+    puts "Leaf [$leaf_buffer getName] has no register left and is removed, with [llength $dummies] dummy loads"
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
     odb::dbInst_destroy $leaf_buffer
     odb::dbNet_destroy $net
     incr emptied_leaves

@@ -246,3 +246,16 @@ The review cases that these fixes touch ran in run 38's sign-off and passed: the
 (design review DR-1, the tag and slot taken at accept) and ``hazards`` (DR-3, same-ID holds), now with
 both tag pools swept and the nearly full pools, and ``latency``, which still measures 6 cycles from
 accept to mesh issue.
+
+Run 39: dummy loads in the rule for sinks across a macro
+--------------------------------------------------------
+
+The tree stage's rule (7ca32bd) took any buffer or inverter on a leaf for a lower level of the tree,
+and the tree builder's dummy loads (a buffer or inverter whose output drives nothing) are such
+cells; that is how run 38's three west-channel leaves escaped it. The rule now leaves dummy loads
+on their leaf, and a leaf whose registers all go to local leaves is removed with its dummy loads.
+Run 39 took the changed tree stage from run 38's placement: 357 sinks across a macro on 53 local
+leaves, 43 leaves removed, the three leaves of run 38's clock-pin slew among them (190 sinks on 22
+local leaves in run 38). The stage's own report gave setup -26.5 ps at SS (run 38: -19.7 ps) and
+hold met at FF (+5.9 ps) on placement estimates. Run 39 stopped there at the end of the session:
+nothing after the tree stage was measured, and release 1.0 does not contain this change.

@@ -362,6 +362,15 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router after the ECO)
      - 92,123 cells, 14,817 um2 of cells, 800,102 um of wire; clock-pin slew 131.2 ps (19 pins), 8 slew pins on one net, flop skew 88.2 ps and latest flop 347.0 ps at SS; ``--record`` SIGNOFF OPEN, ``--release`` SIGNOFF FAIL; release 1.0
+   * - 39
+     - run 38's placement, tree stage with dummy loads left out of the across-macro rule
+     - tree stage
+     - -26.5 (estimate)
+     - -426
+     - +5.9 at FF (estimate)
+     - n/a
+     - n/a
+     - 357 sinks on 53 local leaves, 43 leaves removed, run 38's three leaves of the clock-pin slew among them; stopped at the end of the session
 
 Records
 -------
