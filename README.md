@@ -94,7 +94,8 @@ attempts (run record Eighth full pass, Where closure stands).
   select registers in the channel west of the reorder buffer's west column of SRAMs, on three
   leaves whose buffers stand east of the column. The tree stage gives sinks across a macro a local
   leaf, but passed over these leaves because each also drives one of the tree builder's dummy
-  loads.
+  loads. The tree stage after the release (000f858) no longer does; that change is measured at the
+  tree stage only (run 39).
 - The project's clock check misses flop skew at SS (88.2 ps against 80 ps; 66.9 ps at FF passes),
   on the same west-channel registers.
 
