@@ -19,8 +19,10 @@ Release commit                a7134db (the flow and bench of ec1c335, with run 3
 Run                           run 38, ``make signoff`` on a clean clone (run record Eighth full
                               pass)
 Sign-off                      SIGNOFF OPEN: 25 passed; slack, clocks and electrical open on the
-                              pending list (``signoff run --record`` on the build, which wrote
-                              ``runs/signoff.csv``)
+                              pending list; the recorded figures matched (``signoff run`` on the
+                              build from run 38's clone moved to the release commit; the
+                              ``--record`` run before it, which wrote ``runs/signoff.csv``, gave
+                              the same verdict)
 Release bars                  SIGNOFF FAIL: 26 passed; slack, clocks and electrical failed on the
                               open items below, which the release bars do not accept as pending;
                               the recorded figures matched
@@ -33,8 +35,11 @@ sign-off ran the scripts and bench of ec1c335, and every stage before the ECO ra
 ec1c335 holds unchanged. ``make signoff`` ran every stage, the views and every own check; its own
 sign-off step was then killed by the kernel's out-of-memory handler, while the ``--record`` and
 ``--release`` runs shared the machine with it. Those two ran whole on the same build, each in its own
-folder, and their verdicts are the ones above. The ``--record`` run read run 34's pending list, whose
-rows name the same three failing items. The clone stood outside the project's folder, so
+folder. The ``--record`` run read run 34's pending list, whose rows name the same three failing
+items. Once the pending list and the recorded figures of run 38 were committed (a7134db), run 38's
+clone was moved to that commit and ``signoff run signoff/ssf.toml`` ran whole once more on the same
+build: SIGNOFF OPEN (25 passed; open: slack, clocks, electrical), record 21 of 21 matched. That is the
+sign-off verdict above. The clone stood outside the project's folder, so
 sign-off's comparison with the locked limits was not applicable to the release run; the ``--record``
 run, from the project's checkout, passed it.
 

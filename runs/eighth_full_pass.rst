@@ -173,7 +173,12 @@ Three sign-off runs judged run 38's build: ``make signoff``'s own run (with run 
 and recorded figures, as committed in its checkout), a ``signoff run --record`` in its own folder
 from the project's checkout, which renewed ``runs/signoff.csv`` (commit a7134db), and
 ``signoff run --release`` in its own folder, started beside the other two; the record run finished
-first, so the release run's record check compared with the renewed file.
+first, so the release run's record check compared with the renewed file. ``make signoff``'s own
+run was killed by the kernel's out-of-memory handler (9.7 GB resident) while the three shared the
+machine. Once the pending list and the record of run 38 were committed (a7134db), run 38's clone was
+moved to that commit and ``signoff run`` ran whole on the build once more: SIGNOFF OPEN (25 passed;
+open: slack, clocks, electrical), record 21 of 21 matched. ``.ci/run`` on a clean clone of a7134db
+passed in 24 min 31 s.
 
 .. code-block:: text
 

@@ -6,7 +6,7 @@ table, and sends accepted requests to the mesh under a new tag. Rejected request
 OKAY write response, and every response leaves in request order for its AXI ID. The block is one flat
 ASAP7 level at 1.1 GHz with 18 SRAM macros and about 92,000 standard cells. It is **not signed off**:
 release 1.0 (`doc/release.rst`) is run 38, a `make signoff` on a clean checkout, whose whole sign-off
-(a `--record` run on its build) ended SIGNOFF OPEN with the misses listed under Open, and whose
+ended SIGNOFF OPEN with the misses listed under Open, and whose
 release bars (`signoff run --release`) ended SIGNOFF FAIL on those misses.
 
 <img src="runs/ssf_floorplan.png" width="400" alt="floorplan of the ssf block">
@@ -22,8 +22,9 @@ checkout of c63b5a0, fast-forwarded during its global route stage to ec1c335, wh
 ECO stage, the bench and a run record. Its own sign-off step was killed by the kernel's
 out-of-memory handler while two more sign-off runs shared the machine; those two ran whole on the
 same build: `signoff run --record` (SIGNOFF OPEN, which renewed `runs/signoff.csv`) and `signoff
-run --release` (SIGNOFF FAIL, record matched). The sign-off figures below are theirs (run record
-Eighth full pass).
+run --release` (SIGNOFF FAIL, record matched). A last `signoff run` on the same build from the
+release commit a7134db ended SIGNOFF OPEN with the record matched. The sign-off figures below are
+theirs (run record Eighth full pass).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
