@@ -13,6 +13,7 @@ $(eval $(call flow_stage,5_3_eco,5_2_route,eco))
 $(eval $(call flow_stage,6_final,5_4_eco,finish))
 
 $(FLOW_BUILD)/6_final.odb: flow/eco_vt.tcl
+$(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_4_eco.odb: flow/eco_clock.tcl
 
 # Second ECO round, on the first round's extraction (see flow/eco.tcl)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb flow/eco.tcl $(FLOW_SOURCES)

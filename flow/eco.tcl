@@ -56,6 +56,10 @@ if {$eco_from ne "5_2_route" && [worst_of slow max] >= 0 && [worst_of {slow fast
   exit
 }
 
+# Clock leaves towards the mean, before the repair sees the clock (see
+# flow/eco_clock.tcl)
+source [file join [file dirname [info script]] eco_clock.tcl]
+
 # Cells as routed
 set masters_before [dict create]
 set places_before [dict create]
