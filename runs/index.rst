@@ -407,6 +407,24 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router after the second round)
      - 796,709 um of wire; clock-pin slew 37.8 ps at TT, no cell-slew pin over, routing check, deck and LVS pass; flop skew 87.0 ps at SS; ``--record``: open only in setup, besides the two pending rows that it showed as passing
+   * - 44
+     - clean checkout of db87e07, ECO of 4064845 (clock leaf pass)
+     - second ECO round; cut off when the machine was shut down
+     - -13.8 (after ECO round 1)
+     - n/a
+     - -10.9 at FF (after ECO round 1)
+     - 0
+     - 0 (router after ECO round 1)
+     - global route -48.8 ps, detailed route -60.6 ps; 138 clock buffers changed in round 1 (run record Tenth full pass)
+   * - 45
+     - run 40's detailed route, both ECO rounds and finish of 4064845
+     - GDS, sign-off of slack, electrical and clocks only
+     - +11.1 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0 (router after each round)
+     - flop skew 76.4 ps SS, 61.1 ps FF; latest flop 347.3 ps SS; electrical and clocks pass
 
 Records
 -------
@@ -429,4 +447,5 @@ Records
    seventh_full_pass
    eighth_full_pass
    ninth_full_pass
+   tenth_full_pass
    status_history
