@@ -98,9 +98,12 @@ Global route does not repeat
 Run 44's placement and tree stage logs match run 40's line for line (same placement, 1_synth.v equal
 but for source paths), and so does global route's first repair round; its second repair round then
 took another path (run 40: 78 cells resized, setup -133.1 ps after its route; run 44: 74 cells,
--48.8 ps). The runs were at the same thread count. So a run's figures after global route are not a
-forecast of another run of the same commit, and run 45 is a trial of the ECO, not a preview of
-run 44.
+-48.8 ps). The runs were at the same thread count. Run 46, a clean clone of 4064845 on a new
+machine, then repeated run 40's global route to the line (78 cells resized, 276 hold buffers in the
+second round, setup -133.1 ps with TNS -2,297.7 ps at SS, hold -15.0 ps at FF), so run 44 is the
+one that strayed; what made it stray was not found, and its build is lost. A run's figures
+after global route are therefore a forecast of another run of the same commit only where both
+match, and run 45 stood as a trial of the ECO, not as a preview of run 44.
 
 Run 44: ``make signoff`` cut off in the second ECO round
 --------------------------------------------------------

@@ -76,7 +76,11 @@ The planned size is 92,000 cells, from the first synthesis at the smallest regio
 sign-off's size bar is 1.5 times that. The first estimate of 50,000 cells is withdrawn, because the
 region count moves the size by only about 4% and the rest is per-tag ordering state.
 
-The ECO stage repairs timing on the routed block and then routes the whole block again in detail on
+The ECO stage first moves clock leaf buffers by threshold voltage on the routed extraction: a leaf
+whose earliest flop arrives more than 78 ps before the block's latest flop at SS, and the leaf of a
+setup endpoint under 10 ps where the paths that its flops launch keep 20 ps, take LVT or RVT in
+place, within 5 ps of the latest flop and 60 ps of clock-pin slew. It then repairs timing on the
+routed block and then routes the whole block again in detail on
 the route stage's guides, which every net keeps whose pins the repair left as they were, threshold
 voltage swaps in place included; only the other changed nets get a new global route. Before repair
 it lists the nets at 90% of the slew limit on the routed extraction, and after repair it buffers
