@@ -425,6 +425,15 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router after each round)
      - flop skew 76.4 ps SS, 61.1 ps FF; latest flop 347.3 ps SS; electrical and clocks pass
+   * - 46
+     - clean checkout of 4064845
+     - GDS, whole sign-off
+     - +11.1 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0 (router after each ECO round); routing check, deck and LVS pass
+     - 103,762 cells, 14,806 um2 of cells, 798,377 um of wire; flop skew 76.4 ps SS, latest flop 347.3 ps SS; global and detailed route as run 40, ECO as run 45; SIGNOFF PASS (run record Tenth full pass)
 
 Records
 -------

@@ -78,6 +78,13 @@ after extraction, failed the routing check, the deck and LVS. Run 43, a second E
 fixed finish stage on run 40's build, passed every sign-off check but setup (-4.0 ps on 15 endpoints
 of the ingress request path), with the own flop-skew check at 87.0 ps.
 
+Run 45 (run record Tenth full pass) tried an ECO with a clock leaf pass on run 40's detailed route:
+leaf buffers whose flops arrived early, and the leaves of the last setup endpoints, moved from SLVT
+to LVT or RVT in place. It met setup (+11.1 ps) and hold (+3.9 ps) at sign-off, and the own flop
+skew came to 76.4 ps at SS. Run 44, ``make signoff`` with that ECO, was lost with its machine in its
+second ECO round. Run 46, ``make signoff`` on a clean clone of 4064845, repeated run 40's route and
+run 45's ECO and ended SIGNOFF PASS with every own check passing.
+
 Routed layout picture
 ---------------------
 

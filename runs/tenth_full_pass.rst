@@ -142,3 +142,84 @@ count that round 2 logs leave their flops out, and the step for a buffer above e
 such a parent as driving a non-leaf. The swaps of round 2 are still bounded by the same ceiling and
 slew limit, and the own clock check reads every flop, so the effect is a pass that may do less in
 round 2 than it could; it is listed here and not changed.
+
+Run 46: ``make signoff`` on a clean clone of 4064845
+----------------------------------------------------
+
+Run 46 cloned 4064845 on a new machine and ran ``make signoff`` from an empty build. Its pending
+list was emptied (6ef537c) while its second ECO round ran, on run 45's sign-off; that commit changes
+no flow file. Placement, the tree stage, global route and detailed route repeated run 40's logs
+(detailed route: setup -181.2 ps, TNS -3,656.6 ps at SS, hold -18.0 ps at FF), and both ECO rounds
+repeated run 45's lines above, clock pass included (153 and 6 clock buffers, 162 and 25 new or
+resized cells, 0 router violations).
+
+The own checks of ``make signoff`` on run 46's final database:
+
+.. code-block:: text
+
+   corner   group     sinks    min_ps   mean_ps    max_ps skew_ps latest_ps
+   SS       flops     17256     247.2     268.8     323.6    76.4     347.3
+   SS       macros       31     197.5     218.7     234.5    37.0     250.8
+   SS       divided     204     259.2     266.2     275.9    16.7     295.5
+   FF       flops     17256     163.0     180.7     224.1    61.1     240.1
+   FF       macros       31     130.3     144.2     158.6    28.2     169.8
+   FF       divided     204     172.4     177.5     188.0    15.6     201.2
+   SS CLOCK_GROUPS PASS
+   FF CLOCK_GROUPS PASS
+   cells 103762, area 14806.4 um2
+   slvt_cells 9485 = 9.1% (limit 28%)
+   hold_buffers 8656, 631.1 um2 = 4.26% of cell area (limit 10%)
+   CELL_MIX PASS
+   RESET_X PASS
+   trace: 17458 flops listed in 16 chains, 5852 buffers and 0 inverters between stages, 0 errors
+   OWN_CHECK_FAULTS PASS
+
+``signoff run signoff/ssf.toml --record`` on run 46's build, from the project's checkout at 6ef537c
+(empty pending list):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc, lvs, ir, power, grid, gatesim, equiv, rtl, mutants, coverage, bench (each whole)
+   SIGNOFF PASS ssf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================================  ======================  ======================
+Item                                        Run 43 (fd2b099)        Run 46 (4064845)
+==========================================  ======================  ======================
+setup, func, SS (sign-off)                  -4.0 ps, 15 endpoints   +11.1 ps
+worst setup path                            rp_awvalid to           u_ingress.alloc_id[1] to
+                                            u_ingress.req_prot[2]   u_rob.u_order_list.is_head[110]
+hold, worst (sign-off)                      +3.6 ps                 +3.9 ps (shift, FF)
+port skew, SS / TT / FF (45 ps)             40.7 / 37.1 / 35.5 ps   39.4 / 36.3 / 35.0 ps
+clock-pin slew, TT (60 ps)                  37.8 ps                 38.3 ps
+flop skew, SS / FF (own, 80 ps)             87.0 / 65.9 ps          76.4 / 61.1 ps
+latest flop, SS / FF (own, 350 ps)          346.8 / 240.0 ps        347.3 / 240.1 ps
+macro lead, SS (own, about 50 ps)           48.5 ps                 50.1 ps
+hold buffers (own, 10%)                     4.25%                   4.26%
+SLVT share (own, 28%)                       9.3%                    9.1%
+wire length                                 796,709 um              798,377 um
+power at TT (estimate)                      171.0 mW                170.8 mW
+verdict                                     SIGNOFF OPEN (slack)    SIGNOFF PASS
+==========================================  ======================  ======================
+
+Run 43's worst endpoints, the ingress request registers fed from ``rp_awvalid``, are no longer the
+worst at SS: the clock leaf pass moved their leaf (``clkbuf_2_0__f_u_ingress.stage_clock_local_buffer3``)
+to RVT in round 1, which took the endpoint it was chosen for from -1.6 to +12.2 ps on the round's
+extraction. The worst setup path at SS is now a reorder-buffer order-list register fed from the
+ingress allocation ID (+11.1 ps).
+
+``make signoff``'s own sign-off step, from run 46's clone at 6ef537c, and the release bars, from
+the project's checkout at eb1b2b4 (run 46's figures recorded), on the same build:
+
+.. code-block:: text
+
+   make signoff:  PASS  record       21 of 21 items passed
+                  SIGNOFF PASS ssf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   --release:     SIGNOFF PASS ssf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The clone stood outside the project's folder, so its sign-off had no locked limits to compare; the
+``--record`` and ``--release`` runs, from the project's checkout, passed the lock check. Run 46 is
+release 1.1 (release notes).
