@@ -8,15 +8,16 @@ AXI4-Lite port on its north edge. The ports and registers are specified in Ports
 notes cover what the chip must provide around the block, what it gets from the block, and how
 software drives it.
 
-The block is not signed off. Release 1.0 is run 38 (release notes), whose whole sign-off ended with
-open misses, and those that the chip must allow for are listed under `Known misses and limits`_.
+The block is signed off. Release 1.1 is run 46 (release notes), whose whole sign-off ended SIGNOFF
+PASS; the limits that the chip must allow for are listed under `Known misses and limits`_. Release
+1.0 (run 38) was not signed off, and its views are replaced by those of release 1.1.
 
 Outline and pins
 ----------------
 
 The block is a rectangle 1.5 times taller than wide. The outline was fixed at RTL freeze. The die is
 158.274 x 235.170 um and the core 153.954 x 230.850 um, 2.16 um in from each die edge. The
-specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 38).
+specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 46).
 
 ======  =====  =====  ===========  ===============================================================================
 Edge    Layer  Pins   Pin step     Pins, in order
@@ -46,12 +47,12 @@ registers. The port budgets below count from the same mean.
 ======  ============================  =================================
 Corner  Insertion to give the chip    Insertion of ``cfg_clk`` (mean)
 ======  ============================  =================================
-SS      266.1 ps                      263.9 ps
-TT      208.2 ps                      205.3 ps
-FF      179.6 ps                      176.2 ps
+SS      268.8 ps                      266.2 ps
+TT      210.0 ps                      206.9 ps
+FF      180.7 ps                      177.5 ps
 ======  ============================  =================================
 
-These are the mean clock arrivals at the core registers of run 38 on the extracted layout, from
+These are the mean clock arrivals at the core registers of run 46 on the extracted layout, from
 sign-off's port skew check (all three corners) and the block's own clock check
 (``scripts/clock_groups.tcl``, ``make check-clock``, SS and FF), which gives insertion and skew per
 sink group. Skew is the spread of the arrivals midway between early and late, and the latest
@@ -61,14 +62,14 @@ arrival is the insertion that the targets limit. ``make views`` writes the same 
 =============================  ======  =========  =========  ===========  =========  =========  ===========
 Sink group                     Sinks   Mean, SS   Skew, SS   Latest, SS   Mean, FF   Skew, FF   Latest, FF
 =============================  ======  =========  =========  ===========  =========  =========  ===========
-core flops                     17,256  266.1 ps   88.2 ps    347.0 ps     179.6 ps   66.9 ps    239.1 ps
-SRAM clock pins                31      217.1 ps   41.6 ps    251.6 ps     143.4 ps   30.9 ps    169.9 ps
-divided domain (``cfg_clk``)   204     263.9 ps   11.0 ps    288.8 ps     176.2 ps   9.7 ps     194.5 ps
+core flops                     17,256  268.8 ps   76.4 ps    347.3 ps     180.7 ps   61.1 ps    240.1 ps
+SRAM clock pins                31      218.7 ps   37.0 ps    250.8 ps     144.2 ps   28.2 ps    169.8 ps
+divided domain (``cfg_clk``)   204     266.2 ps   16.7 ps    295.5 ps     177.5 ps   15.6 ps    201.2 ps
 =============================  ======  =========  =========  ===========  =========  =========  ===========
 
 The targets are 80 ps of skew at the core flops, 350 ps of insertion to core sinks and 420 ps through
-the divider. The flop skew at SS misses its target by 8.2 ps; the rest pass. The SRAM clock pins are
-meant to run about 50 ps ahead of the flop mean, and they run 49.0 ps ahead at SS and 36.2 ps at FF.
+the divider, and all pass, the insertion to core flops by 2.7 ps at SS. The SRAM clock pins are
+meant to run about 50 ps ahead of the flop mean, and they run 50.1 ps ahead at SS and 36.5 ps at FF.
 
 The 550 MHz configuration clock ``cfg_clk`` is divided from ``clk`` inside the block by a clock gate
 that passes every other pulse, and it is not available at the boundary. The ``div_phase`` output, a
@@ -185,11 +186,10 @@ power grid into the sign-off configuration.
 
 The specification's static drop limit is 3% on each rail inside the block, measured from those
 feed points. The drop of the chip's own grid to the bumps adds to it and must be budgeted on top.
-Run 38 gave 1.68% (11.7 mV) on VDD and 2.40% (16.8 mV) on VSS, with the activity of the sustained
+Run 46 gave 1.69% (11.8 mV) on VDD and 2.39% (16.7 mV) on VSS, with the activity of the sustained
 workload.
 
-The power of that workload was 171.1 mW at TT in run 38 (171.9 mW in run 18, of which 123.8 mW was
-in the macros; run 38's share of the macros was not read out). The macros have only typical Liberty
+The power of that workload was 170.8 mW at TT in run 46, of which 123.8 mW was in the macros. The macros have only typical Liberty
 views, and sign-off charges each macro its Liberty power plus the estimate below, so the macro power
 and the drop figures are estimates.
 
@@ -334,18 +334,15 @@ keeps its verdict line, so it shows a miss of the skew or insertion targets as F
 Known misses and limits
 -----------------------
 
-These come from release 1.0's sign-off pending list (a7134db) and the figures of run 38, whose
-views these notes describe. Closure after the release (run 43, run record Ninth full pass) met cell
-slew and clock-pin slew and left setup at -4.0 ps at SS on the ingress request path; a release from
-it would come with its own views and notes.
+Release 1.1 (run 46) has no open sign-off item and an empty pending list. What the chip must still
+allow for:
 
 ==========================  ==============================================  ==============================================================
-Item                        Figure (run 38)                                 What it means for the chip
+Item                        Figure (run 46)                                 What it means for the chip
 ==========================  ==============================================  ==============================================================
-setup, ``func``, SS         -41.6 ps on 7 of 36,295 endpoints               the block does not yet close 1.1 GHz at SS with 5% OCV, on paths into the enable of the tagger's queue-head clock gate. TT and FF meet it
-cell slew                   8 pins over 0.32 ns at SS, TT and FF            internal, on one net of the tagger's queue head
-clock-pin slew              131.2 ps at TT on 19 of 17,460 pins (limit 60)  internal, on reorder-buffer select registers at the west edge
-flop skew                   88.2 ps at SS (target 80)                       the chip tree must use the insertion in `Clocks`_, not the target
+setup margin, ``func``, SS  +11.1 ps at 1.1 GHz with 5% OCV                 little room for a slower clock edge or more uncertainty at the top
+hold margin                 +3.9 ps (``shift`` at FF), +4.1 ps (``func``)   flat timing at the top may read a few ps worse than the views
+core insertion              347.3 ps at SS (target 350)                     the chip tree must use the insertion in `Clocks`_
 SRAM views                  typical only                                    SRAM timing arcs, macro power and drop figures are estimates
 parasitics                  one extraction for SS and FF                    corner spread of the wires is not in the SPEF
 ==========================  ==============================================  ==============================================================

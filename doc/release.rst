@@ -1,5 +1,57 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``ssf`` is the routed block of run 46, signed off, with the views that chip
+integration takes. It replaces release 1.0, which was not signed off.
+
+Build
+~~~~~
+
+============================  ==================================================================
+Release commit                eb1b2b4 (the flow, bench and constraints of 4064845, the empty
+                              pending list of 6ef537c and run 46's recorded figures; the
+                              commits after it change documents and pictures only)
+Run                           run 46, ``make signoff`` on a clean clone of 4064845 (run record
+                              Tenth full pass)
+Sign-off                      SIGNOFF PASS: 28 passed (``make signoff``'s own sign-off step;
+                              recorded figures 21 of 21 matched)
+Recorded figures              ``signoff run --record`` on the same build: SIGNOFF PASS, 28
+                              passed; it wrote ``runs/signoff.csv``
+Release bars                  SIGNOFF PASS: 29 passed, locked limits and recorded figures
+                              matched (``signoff run --release`` on the same build, from the
+                              release commit's checkout)
+============================  ==================================================================
+
+Run 46's clone was moved from 4064845 to 6ef537c while its second ECO round ran; that commit only
+empties the pending list and changes run records, so every stage, the views and the own checks ran
+the flow of 4064845, and its own sign-off step read the empty pending list.
+
+Signed off and passing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of ``signoff run signoff/ssf.toml``: function (bench with its latency and throughput
+goals, coverage of 99.7% of lines and 99.3% of branches with no exclusion, mutants 30 of 30 and 20
+of 20, equivalence, RTL match, gate-level simulation of both netlists), layout (routing check, DRC
+deck, LVS, grid, static drop of 1.69% on VDD and 2.39% on VSS against 3%, size, the fixed outline
+of 37,221.3 um2), timing (setup +11.1 ps at SS and hold +3.9 ps at worst, in the ``func`` and
+``shift`` modes at SS, TT and FF; cell slew and capacitance; clock-pin slew 38.3 ps at TT against
+60; port skew 39.4 ps at most against 45). The own checks: flop skew 76.4 ps at SS and 61.1 ps at
+FF (target 80), core insertion 347.3 ps at SS (350), 295.5 ps through the divider (420), the
+macros' clock 50.1 ps ahead of the flop mean at SS, hold buffers 4.26% of cell area, SLVT share
+9.1%, scan flush of all 16 chains, four-state reset, and the planted faults of each.
+
+Open
+~~~~
+
+Nothing that sign-off judges; ``signoff/pending`` is empty. The margins are small (setup 11.1 ps,
+hold 3.9 ps, 2.7 ps under the insertion target), and the macros' clock leads the flop mean by only
+36.5 ps at FF; the integration notes list what the chip must allow for.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``ssf`` is the routed block of run 38, with the views that chip integration takes. It
 comes from the best routed database that closure has reached, now that every miss has had at least
@@ -10,7 +62,7 @@ same build) ended SIGNOFF FAIL on the same three groups. The misses are listed b
 figure and cause, and stand in ``signoff/pending``.
 
 Build
------
+~~~~~
 
 ============================  ==================================================================
 Release commit                a7134db (the flow and bench of ec1c335, with run 38's pending list
@@ -44,7 +96,7 @@ sign-off's comparison with the locked limits was not applicable to the release r
 run, from the project's checkout, passed it.
 
 Signed off and passing
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Function: the bench with its latency and throughput goals, coverage (99.7% of lines, 99.3% of
   branches, no exclusion), mutants (30 of 30 and 20 of 20), equivalence of the final netlist to the
@@ -60,10 +112,10 @@ Signed off and passing
   faults of each.
 
 Open
-----
+~~~~
 
-Each stands in ``signoff/pending`` with its figure and cause, and the run record Eighth full pass
-lists the attempts behind it.
+Each stood in ``signoff/pending`` with its figure and cause until run 46 closed it, and the run
+record Eighth full pass lists the attempts behind it.
 
 - Setup in the ``func`` mode at SS: -41.6 ps on 7 of 36,295 endpoints (TNS -0.10 ns), into the
   enable of the tagger's queue-head clock gate through one buffer-driven net of 28 loads at 390 ps of
@@ -95,8 +147,8 @@ repository. They are:
 
 To build them, check out the release commit and run ``make views`` (or ``make signoff`` for the
 views and the whole sign-off); the flow repeats at its pinned thread counts. The integration notes
-(Hand-off views, Clocks, Known misses and limits) describe each view and the figures of this
-release.
+(Hand-off views, Clocks, Known misses and limits) describe each view and the figures of release
+1.1.
 
 Known limits
 ------------

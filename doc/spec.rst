@@ -732,15 +732,13 @@ These are known and not yet closed.
   ID run at half rate (design review R2-5).
 * A high-half granule write commits whatever low half is staged (design review S-4).
 * ``ssf_rob`` and ``ssf_bresp`` carry the same round-robin search tree as separate code.
-* The block is not signed off. Release 1.0 (run 38) ends with setup (-41.6 ps at SS on 7
-  endpoints), cell slew (8 pins on one net) and clock-pin slew (131.2 ps at TT on 19 pins) over
-  their limits, and the flop skew (88.2 ps at SS) over the clock tree target. The latest whole
-  sign-off, run 43 (run record of the ninth full pass), passes cell slew, clock-pin slew, hold,
-  port skew, routing, the deck and LVS, and misses setup by 4.0 ps at SS on 15 endpoints, listed
-  with its figure in the sign-off pending list; its flop skew is 87.0 ps at SS.
-* The worst setup paths of run 43 run from the raw ``rp_awvalid`` and ``rp_arvalid`` inputs to the
-  ingress request registers in the west channel, through the take strobe and one multiplexer.
-  Release 1.0's worst path, into the enable of the tagger's queue-head clock gate behind a
-  buffer-driven net of 28 loads, is met since the ECO splits such nets.
+* The block is signed off from run 46 (run record of the tenth full pass), a whole ``make signoff``
+  that ended SIGNOFF PASS, with setup +11.1 ps at SS and hold +3.9 ps, and every own check passing
+  (flop skew 76.4 ps and insertion 347.3 ps at SS). Release 1.0 (run 38) was not signed off: it
+  ended with setup (-41.6 ps at SS on 7 endpoints), cell slew (8 pins on one net) and clock-pin
+  slew (131.2 ps at TT on 19 pins) over their limits, and the flop skew (88.2 ps at SS) over the
+  clock tree target.
+* The margins of run 46 are small: 11.1 ps of setup at SS, 3.9 ps of hold, 2.7 ps under the core
+  insertion target and 3.6 ps under the flop skew target at SS.
 * The scan flush simulation covers shift only. Capture cycles are left to timing in the ``shift``
   mode, and the simulation uses zero-delay RVT models for every threshold voltage.
