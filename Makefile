@@ -11,12 +11,13 @@ include flow/flow.mk
 
 # Landing checks
 # The parts run side by side, each with its own log in build/ci, and the
-# checks of the placed block start when placement is done. Placement runs at
-# four threads and lint at one, so bench and mutants share the other ten.
-# The placed checks also wait for bench and mutants, which keeps the machine
-# within fifteen threads when the placement is already up to date.
-CI_PARTS = lint bench mutants place check-constraints check-floorplan early
-CI_PLACED = check-constraints check-floorplan early
+# checks of the placed block start when placement is done. Bench and mutants
+# share ten threads while synthesis and the floorplan stages take up to four,
+# and both end before global placement takes eight. The placed checks also
+# wait for bench and mutants, which keeps the machine within fifteen threads
+# when the placement is already up to date.
+CI_PARTS = lint bench mutants place check-constraints-func check-constraints-shift check-floorplan early
+CI_PLACED = check-constraints-func check-constraints-shift check-floorplan early
 CI_CORES.bench = 4
 CI_CORES.mutants = 6
 CI_CORES.early = 7

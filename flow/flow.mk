@@ -14,7 +14,7 @@ OPENROAD = openroad -threads $(OPENROAD_THREADS) -no_init -exit
 
 FLOW_SOURCES = flow/load.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place check-floorplan check-constraints
+.PHONY: synth floorplan place check-floorplan check-constraints check-constraints-func check-constraints-shift
 
 # Synthesis
 $(FLOW_BUILD)/1_synth.odb: $(wildcard rtl/*.v) flow/config.mk constraints/ssf_func.sdc
@@ -42,6 +42,10 @@ $(eval $(call flow_stage,3_place,3_2_scan_stitch,place))
 
 $(FLOW_BUILD)/3_place.odb: flow/layout_image.py
 
+# Global placement gives the same database at four and eight threads, and
+# eight save about a minute of its twenty.
+$(FLOW_BUILD)/3_1_global_place.odb: private OPENROAD_THREADS = 8
+
 floorplan: $(FLOW_BUILD)/2_5_scan.odb
 place: $(FLOW_BUILD)/3_place.odb
 
@@ -49,6 +53,7 @@ place: $(FLOW_BUILD)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
 
-check-constraints: $(FLOW_BUILD)/3_place.odb
-	CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_MODE=func $(OPENROAD) scripts/check_constraints.tcl
-	CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_MODE=shift $(OPENROAD) scripts/check_constraints.tcl
+check-constraints: check-constraints-func check-constraints-shift
+
+check-constraints-func check-constraints-shift: check-constraints-%: $(FLOW_BUILD)/3_place.odb
+	CHECK_DB=$(FLOW_BUILD)/3_place.odb CHECK_MODE=$* $(OPENROAD) scripts/check_constraints.tcl
