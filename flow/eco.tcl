@@ -165,8 +165,12 @@ repair_timing -setup -setup_margin 15 -skip_buffer_removal -skip_pin_swap -skip_
 # repair sees them against both clocks.
 set cfg_inputs [concat [get_ports -filter "direction == input" cfg_*] [get_ports {scan_in[15]}]]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $cfg_inputs
+# Sign-off of run 46 read 3.9 ps of hold at FF after a margin of 5 ps here,
+# on west-edge input ports whose capture leaves the clock pass had made
+# later. Flat timing at the chip level reads hold inside a block a few ps
+# worse than the block alone, so the margin is 10 ps.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 10 -skip_buffer_removal -skip_pin_swap
 set_case_analysis 0 [get_ports scan_en]
 
 # Slew on the routed parasitics

@@ -62,11 +62,13 @@ proc clock_leaves {} {
     dict lappend leaves [[$driver getInst] getName] $pin
   }
   # A leaf drives flops only, apart from the tree builder's dummy loads
-  # (a buffer or inverter whose output drives nothing).
+  # (a buffer or inverter whose output drives nothing). Leaves that the
+  # first round moved to RVT stay in the second round's list, so that its
+  # arrival range and the step above early leaves count their flops.
   set block [ord::get_db_block]
   foreach name [dict keys $leaves] {
     set inst [$block findInst $name]
-    set keep [regexp {^BUF.*_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]
+    set keep [regexp {^BUF.*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName]]
     set net [[$inst findITerm Y] getNet]
     foreach iterm [$net getITerms] {
       if {!$keep} {
