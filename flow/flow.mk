@@ -42,8 +42,7 @@ $(eval $(call flow_stage,3_place,3_2_scan_stitch,place))
 
 $(FLOW_BUILD)/3_place.odb: flow/layout_image.py
 
-# Global placement gives the same database at four and eight threads, and
-# eight save about a minute of its twenty.
+# Global placement gives the same database at four and eight threads.
 $(FLOW_BUILD)/3_1_global_place.odb: private OPENROAD_THREADS = 8
 
 floorplan: $(FLOW_BUILD)/2_5_scan.odb

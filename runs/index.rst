@@ -434,6 +434,15 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router after each ECO round); routing check, deck and LVS pass
      - 103,762 cells, 14,806 um2 of cells, 798,377 um of wire; flop skew 76.4 ps SS, latest flop 347.3 ps SS; global and detailed route as run 40, ECO as run 45; SIGNOFF PASS (run record Tenth full pass)
+   * - 47
+     - run 46's detailed route, both ECO rounds and finish of e171e06 (hold margin 10 ps, RVT leaves listed)
+     - GDS, whole sign-off
+     - +5.0 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0 (router after each ECO round); routing check, deck and LVS pass
+     - 104,325 cells, 14,847 um2 of cells, 798,880 um of wire; flop skew 76.5 ps SS, latest flop 346.7 ps SS; hold buffers 4.53%; SIGNOFF PASS; worst setup rp_arvalid to u_ingress.req_stream[7] through a new hold buffer (run record Eleventh full pass)
 
 Records
 -------
@@ -457,4 +466,5 @@ Records
    eighth_full_pass
    ninth_full_pass
    tenth_full_pass
+   eleventh_full_pass
    status_history

@@ -8,7 +8,7 @@ ASAP7 level at 1.1 GHz with 18 SRAM macros and about 92,000 standard cells. It i
 run 46, a `make signoff` on a clean checkout of 4064845, ended SIGNOFF PASS with every own check
 passing, and the recorded figures below are its own. It is release 1.1 (`doc/release.rst`), whose
 release bars (`signoff run --release`) passed on the same build; release 1.0 (run 38) was not
-signed off.
+signed off. The ECO stage has changed since 4064845 and is not yet in a release (see Open).
 
 <img src="runs/ssf_floorplan.png" width="400" alt="floorplan of the ssf block">
 
@@ -99,10 +99,15 @@ net that it routes; the ECO's detailed route routes them all.
   347.3 ps against 350 ps and flop skew 76.4 ps against 80 ps at SS. The ECO's clock leaf pass moves no
   leaf past the latest flop less 5 ps, so it leaves the insertion as the tree stage built it (347.3 ps
   before and after the pass).
+- The ECO of the current commit is not yet in a release. It repairs hold to 10 ps rather than 5 ps,
+  because flat timing at the chip level reads hold inside a block a few ps worse than the block
+  alone, and its clock leaf pass now keeps RVT leaves in its second round's list. Run 47 ran it on
+  run 46's detailed route through a whole sign-off: SIGNOFF PASS with hold +8.1 ps but setup +5.0
+  ps, because the new hold buffers on root-port inputs cost their setup (run record Eleventh full
+  pass). The next run keeps 5 ps on input ports, and then a whole `make signoff` makes release 1.2.
 - The macros' clock leads the flop mean by 50.1 ps at SS but only 36.5 ps at FF.
-- The clock leaf pass lists as leaves only SLVT and LVT buffers, so in the second ECO round the leaves
-  that the first round moved to RVT drop out of its list and of the figures that it logs (run record
-  Tenth full pass). The own clock check reads every flop.
+- CI takes about 30 minutes (30 min 27 s on an idle machine at e171e06) against an aim of 20.
+  Timing-driven global placement alone takes 18 to 20 minutes, at four threads or eight.
 - Global route did not repeat once: run 44 took another path in its second repair round from the
   same placement and tree as runs 40 and 46, for a reason not found.
 - Paths through the SRAMs are estimates, since the macros have typical-only timing views.
