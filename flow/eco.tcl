@@ -164,14 +164,46 @@ repair_timing -setup -setup_margin 15 -skip_buffer_removal -skip_pin_swap -skip_
 # core_clk, whose mean arrival is earlier than that of cfg_clk, so hold
 # repair sees them against both clocks.
 set cfg_inputs [concat [get_ports -filter "direction == input" cfg_*] [get_ports {scan_in[15]}]]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $cfg_inputs
-# Sign-off of run 46 read 3.9 ps of hold at FF after a margin of 5 ps here,
-# on west-edge input ports whose capture leaves the clock pass had made
-# later. Flat timing at the chip level reads hold inside a block a few ps
-# worse than the block alone, so the margin is 10 ps.
+set cfg_at_core [at_mean_arrival core_clk]
+# Margins
+# Register-to-register paths are repaired to 10 ps of hold. Sign-off of run
+# 46 read 3.9 ps at FF after a margin of 5 ps here, and flat timing at the
+# chip level reads hold inside a block a few ps worse than the block alone.
+# Input ports keep 5 ps: their minimum budget of 0 ps is already the bound
+# that the integration notes give the chip, and the 10 ps margin of run 47
+# put hold buffers on root-port inputs that took their setup from +11.1 to
+# +5.0 ps. For the repair only, every data input's minimum delay is raised
+# by the difference, against the same reference pins that the constraints
+# chose, and then set back.
+set hold_margin 10
+set port_hold_margin 5
+set port_relief [expr {$hold_margin - $port_hold_margin}]
+set core_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $cfg_inputs $port] < 0} {
+    lappend core_inputs $port
+  }
+}
+# A minimum delay set without -add_delay replaces the one of its clock and
+# keeps the maximum, and one set with it keeps the smaller of the two, so
+# the cfg inputs' core_clk delay is made here at the raised value and
+# merged back to 0 after the repair.
+proc set_port_min_delays {delay} {
+  global core_inputs cfg_inputs cfg_at_core
+  set_input_delay {*}$::core_outside -min $delay $core_inputs
+  set_input_delay {*}$::cfg_outside -min $delay $cfg_inputs
+  set_input_delay {*}$cfg_at_core -min $delay -add_delay $cfg_inputs
+}
+set setup_before [worst_of slow max]
+set_port_min_delays $port_relief
+if {abs([worst_of slow max] - $setup_before) > 1e-15} {
+  error "ECO: raising the input minimum delays moved setup from $setup_before to [worst_of slow max]"
+}
+report_corners "input minimum delays raised by $port_relief ps:"
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap
 set_case_analysis 0 [get_ports scan_en]
+set_port_min_delays 0
 
 # Slew on the routed parasitics
 # repair_design judges the nets it examines from their placement estimate,
