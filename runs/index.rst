@@ -443,6 +443,15 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router after each ECO round); routing check, deck and LVS pass
      - 104,325 cells, 14,847 um2 of cells, 798,880 um of wire; flop skew 76.5 ps SS, latest flop 346.7 ps SS; hold buffers 4.53%; SIGNOFF PASS; worst setup rp_arvalid to u_ingress.req_stream[7] through a new hold buffer (run record Eleventh full pass)
+   * - 48
+     - run 46's detailed route, both ECO rounds and finish of 796fcc2 (hold margin 10 ps between registers, 5 ps on input ports)
+     - GDS, whole sign-off
+     - +10.1 (sign-off)
+     - 0
+     - +5.0 (sign-off; +10.4 between registers)
+     - 0
+     - 0 (router after each ECO round); routing check, deck and LVS pass
+     - 104,256 cells, 14,843 um2 of cells, 798,730 um of wire; flop skew 74.5 ps SS, latest flop 345.3 ps SS; hold buffers 4.49%; SIGNOFF PASS, 29 passed with the lock compared (run record Twelfth full pass)
 
 Records
 -------
@@ -467,4 +476,5 @@ Records
    ninth_full_pass
    tenth_full_pass
    eleventh_full_pass
+   twelfth_full_pass
    status_history

@@ -99,12 +99,12 @@ net that it routes; the ECO's detailed route routes them all.
   347.3 ps against 350 ps and flop skew 76.4 ps against 80 ps at SS. The ECO's clock leaf pass moves no
   leaf past the latest flop less 5 ps, so it leaves the insertion as the tree stage built it (347.3 ps
   before and after the pass).
-- The ECO of the current commit is not yet in a release. It repairs hold to 10 ps rather than 5 ps,
+- The ECO of the current commit is not yet in a release. It repairs hold to 10 ps between registers,
   because flat timing at the chip level reads hold inside a block a few ps worse than the block
-  alone, and its clock leaf pass now keeps RVT leaves in its second round's list. Run 47 ran it on
-  run 46's detailed route through a whole sign-off: SIGNOFF PASS with hold +8.1 ps but setup +5.0
-  ps, because the new hold buffers on root-port inputs cost their setup (run record Eleventh full
-  pass). The next run keeps 5 ps on input ports, and then a whole `make signoff` makes release 1.2.
+  alone, and to 5 ps on input ports, whose minimum budget of 0 ps is the chip's bound. Run 48 ran it
+  on run 46's detailed route through a whole sign-off: SIGNOFF PASS with setup +10.1 ps, hold +5.0
+  ps on input ports and +10.4 ps between registers at FF (run record Twelfth full pass). Release
+  1.2 needs a whole `make signoff` of that commit from a clean checkout.
 - The macros' clock leads the flop mean by 50.1 ps at SS but only 36.5 ps at FF.
 - CI takes about 30 minutes (30 min 27 s on an idle machine at e171e06) against an aim of 20.
   Timing-driven global placement alone takes 18 to 20 minutes, at four threads or eight.
