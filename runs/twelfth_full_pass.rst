@@ -122,6 +122,8 @@ setup, func, SS (sign-off)                  +11.1 ps                +5.0 ps     
 hold, worst (sign-off)                      +3.9 ps (shift, FF)     +8.1 ps (FF)            +5.0 ps (input port, FF)
 hold between registers, FF (sign-off)       not read                not read                +10.4 ps
 clock-pin slew, TT (60 ps)                  38.3 ps                 37.0 ps                 38.0 ps
+port skew, SS / TT / FF (45 ps)             39.4 / 36.3 / 35.0 ps   39.7 / 36.7 / 35.5 ps   38.4 / 35.4 / 34.2 ps
+cell slew, worst (0.32 ns)                  0.292 ns                0.296 ns                0.299 ns
 flop skew, SS / FF (own, 80 ps)             76.4 / 61.1 ps          76.5 / 61.7 ps          74.5 / 59.3 ps
 latest flop, SS / FF (own, 350 ps)          347.3 / 240.1 ps        346.7 / 239.8 ps        345.3 / 238.4 ps
 macro lead, SS / FF (own, about 50 ps)      50.1 / 36.5 ps          50.2 / 36.5 ps          50.2 / 36.7 ps
@@ -135,8 +137,10 @@ verdict                                     SIGNOFF PASS            SIGNOFF PASS
 
 Run 48 keeps 10.4 ps of hold between registers at FF, as run 47 aimed at, and gets back all but 1
 ps of the setup that run 47 lost (+10.1 ps against run 46's +11.1 ps). The input ports stop at
-their margin of 5 ps (+5.0 ps at sign-off), which is 1.1 ps more than run 46's +3.9 ps. Port skew,
-cell slew, the electrical, routing, deck, LVS, equivalence and gate-simulation checks passed in the
-same sign-off; their figures were not read into this record. Run 48 is no ``make signoff`` from a
+their margin of 5 ps (+5.0 ps at sign-off), which is 1.1 ps more than run 46's +3.9 ps. Port skew
+(38.4 ps at SS, on ``u_bresp.rp_bid[0]``) and cell slew (0.299 ns at SS, on ``_156589_/B``) were
+read from the sign-off's report afterwards and are in the table; the routing, deck, LVS,
+equivalence and gate-simulation checks passed in the same sign-off, and their figures were not read
+into this record. Run 48 is no ``make signoff`` from a
 clean checkout: its stages before the ECO are run 46's, so it is not a release, and release 1.2
 needs a whole ``make signoff`` of 796fcc2 or later.
