@@ -69,7 +69,9 @@ divided domain (``cfg_clk``)   204     266.2 ps   16.7 ps    295.5 ps     177.5 
 
 The targets are 80 ps of skew at the core flops, 350 ps of insertion to core sinks and 420 ps through
 the divider, and all pass, the insertion to core flops by 2.7 ps at SS. The SRAM clock pins are
-meant to run about 50 ps ahead of the flop mean, and they run 50.1 ps ahead at SS and 36.5 ps at FF.
+meant to run about 50 ps ahead of the flop mean (the clock check accepts 40 to 60 ps), and they run
+50.1 ps ahead at SS and 36.5 ps at FF, a miss at FF. The lead is made of tree buffers and shrinks
+with them at the fast corner.
 
 The 550 MHz configuration clock ``cfg_clk`` is divided from ``clk`` inside the block by a clock gate
 that passes every other pulse, and it is not available at the boundary. The ``div_phase`` output, a

@@ -477,4 +477,5 @@ Records
    tenth_full_pass
    eleventh_full_pass
    twelfth_full_pass
+   macro_clock_lead
    status_history

@@ -47,6 +47,7 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
 # Limits in ps: skew, insertion
 set limits {flops {80 350} macros {{} 350} divided {80 420}}
 set failed 0
+set means [dict create]
 
 # Skew is taken between the mid-points of early and late arrival, so that the
 # 5% derate does not count as skew; insertion is the latest arrival.
@@ -77,6 +78,7 @@ foreach group {flops macros divided} {
     set sum [expr {$sum + $middle}]
   }
   set mean [expr {$sum / [llength $pins]}]
+  dict set means $group $mean
   set skew [expr {$high - $low}]
   puts [format "%-8s %-8s %6d %9.1f %9.1f %9.1f %7.1f %9.1f" $corner $group [llength $pins] $low $mean $high $skew $latest]
   lassign [dict get $limits $group] skew_limit insertion_limit
@@ -88,6 +90,21 @@ foreach group {flops macros divided} {
     puts "clock_groups: $group insertion $latest ps over $insertion_limit ps"
     set failed 1
   }
+}
+
+# Macro clock lead
+# The macros should run about 50 ps ahead of the flop mean, which is taken as
+# 40 to 60 ps at each corner.
+if {[dict exists $means flops] && [dict exists $means macros]} {
+  set lead [expr {[dict get $means flops] - [dict get $means macros]}]
+  puts [format "%-8s %-8s %.1f ps ahead of the flop mean (40 to 60)" $corner lead $lead]
+  if {$lead < 40.0 || $lead > 60.0} {
+    puts [format "clock_groups: macro lead %.1f ps outside 40 to 60 ps" $lead]
+    set failed 1
+  }
+} else {
+  puts "clock_groups: no macro lead, a group has no mean"
+  set failed 1
 }
 
 if {$failed} {

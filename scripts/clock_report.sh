@@ -23,8 +23,8 @@ for corner in SS:slow FF:fast; do
     log=$build/logs/clock_report_$name.log
     SSF_DB=$build/6_final.odb SSF_CORNER=$code SSF_SPEF=$build/views/ssf_$name.spef \
         $openroad scripts/clock_groups.tcl > "$log" 2>&1 || true
-    found=$(grep -E "^$code +(flops|macros|divided) " "$log" || true)
-    if [ "$(grep -c . <<< "$found")" != 3 ] || grep -q '^clock_groups: no ' "$log" \
+    found=$(grep -E "^$code +(flops|macros|divided|lead) " "$log" || true)
+    if [ "$(grep -c . <<< "$found")" != 4 ] || grep -q '^clock_groups: no ' "$log" \
         || ! grep -qE '^CLOCK_GROUPS (PASS|FAIL)$' "$log"; then
         tail -20 "$log"
         echo "clock_report: no complete measurement at $code (log $log)"
@@ -41,6 +41,7 @@ done
     echo "# Groups: flops on core_clk, the clock pins of the SRAM macros, and the flops on the divided cfg_clk."
     echo "# Each sink counts at the mid-point of its early and late arrival under the 5% derates. Skew is the"
     echo "# spread of those mid-points, and insertion (latest_ps) is the latest late arrival. Times in ps."
+    echo "# The lead row gives how far the SRAM clock pins' mean runs ahead of the flops' mean."
     echo "$header"
     printf '%s' "$rows"
     echo "#"

@@ -16,7 +16,7 @@ if [ ! -s "$database" ]; then
     exit 1
 fi
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/{slvt,hold,clock}.odb
+rm -f "$out"/*.log "$out"/{slvt,hold,clock,lead}.odb
 if ! [ "$database" -ef "$out/unmodified.odb" ] && ! cp "$database" "$out/unmodified.odb"; then
     exit 1
 fi
@@ -65,7 +65,8 @@ for entry in \
     "slvt|cell_mix||cell_mix: SLVT share over 28%" \
     "hold|cell_mix||cell_mix: hold buffers at 10% of cell area or more" \
     "clock|clock_groups|SS|clock_groups: flops skew" \
-    "clock|clock_groups|FF|clock_groups: flops skew"; do
+    "clock|clock_groups|FF|clock_groups: flops skew" \
+    "lead|clock_groups|SS|clock_groups: macro lead"; do
     IFS='|' read -r fault check corner message <<< "$entry"
     tag=${check^^}
     faulty=$out/$fault.odb

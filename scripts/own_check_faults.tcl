@@ -1,4 +1,4 @@
-# Plant one fault (SSF_FAULT: slvt, hold or clock) in a copy of SSF_DB and write it to SSF_FAULT_DB
+# Plant one fault (SSF_FAULT: slvt, hold, clock or lead) in a copy of SSF_DB and write it to SSF_FAULT_DB
 read_db $::env(SSF_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -118,6 +118,23 @@ switch $fault {
     }
     $clock_pin connect $net
     puts "own_check_faults: ten buffers in front of [$victim getName]/CLK"
+  }
+
+  lead {
+    # Every macro clock buffer fed from the clk port itself, far ahead of the flops
+    set root [$block findNet clk]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match macro_clock_buffer_* [$inst getName]]} continue
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $root
+      incr moved
+    }
+    puts "own_check_faults: $moved macro clock buffers fed from clk"
+    if {$moved == 0} {
+      error "no macro clock buffer found"
+    }
   }
 
   default {

@@ -6,7 +6,8 @@ table, and sends accepted requests to the mesh under a new tag. Rejected request
 OKAY write response, and every response leaves in request order for its AXI ID. The block is one flat
 ASAP7 level at 1.1 GHz with 18 SRAM macros and about 92,000 standard cells. It is **signed off**:
 run 46, a `make signoff` on a clean checkout of 4064845, ended SIGNOFF PASS with every own check
-passing, and the recorded figures below are its own. It is release 1.1 (`doc/release.rst`), whose
+of that commit passing, and the recorded figures below are its own. The clock check has since
+judged the macros' clock lead as well, which misses at FF (see Open). It is release 1.1 (`doc/release.rst`), whose
 release bars (`signoff run --release`) passed on the same build; release 1.0 (run 38) was not
 signed off. The ECO stage has changed since 4064845 and is not yet in a release (see Open).
 
@@ -38,7 +39,7 @@ and `signoff run --release` then passed too (29 passed).
 | Core skew at flops (own check) | 80 ps or less | 76.4 ps SS, 61.1 ps FF | run 46, `scripts/clock_groups.tcl` |
 | Insertion, core flops (own check) | 350 ps or less | 347.3 ps SS, 240.1 ps FF | run 46, `scripts/clock_groups.tcl` |
 | Insertion through the divider (own check) | 420 ps or less | 295.5 ps SS, 201.2 ps FF | run 46, `scripts/clock_groups.tcl` |
-| Macro clock ahead of flop mean | about 50 ps | 50.1 ps SS, 36.5 ps FF | run 46, `scripts/clock_groups.tcl` |
+| Macro clock ahead of flop mean (own check, read as 40 to 60 ps) | about 50 ps | 50.1 ps SS; **missed at FF**, 36.5 ps | run 46, `scripts/clock_groups.tcl` |
 | Hold buffers | under 10% of cell area | 4.26% (8,656 buffers, 631.1 um2) | run 46, `scripts/cell_mix.tcl` |
 | SLVT share | 28% of cells or less | 9.1% | run 46, `scripts/cell_mix.tcl` |
 | Utilization, outline | 56% at 1.5:1 | 56.0% of synthesis, 57.2% placed (run 6, 03a13ea); 60.7% routed (run 46); core 1.499:1 | runs 6 and 46 |
@@ -66,8 +67,8 @@ record Mutants). The outline is fixed at a die of 158.274 x 235.170 um and a cor
 230.850 um. The bench with its latency and throughput goals, coverage, mutants, equivalence, the
 gate-level simulation, LVS, the DRC deck, sign-off's routing check, static drop, setup and hold at
 every corner and mode, cell slew, clock-pin slew and port skew pass, as do the own checks: flop skew,
-core insertion, the insertion through the divider, the macros' clock lead, the hold-buffer and SLVT
-shares, the scan flush and the four-state reset (run 46).
+core insertion, the insertion through the divider, the hold-buffer and SLVT shares, the scan flush
+and the four-state reset (run 46). The macros' clock lead passes at SS only (see Open).
 
 The planned size is 92,000 cells, from the first synthesis at the smallest region count (8), and
 sign-off's size bar is 1.5 times that. The first estimate of 50,000 cells is withdrawn, because the
@@ -105,7 +106,11 @@ net that it routes; the ECO's detailed route routes them all.
   on run 46's detailed route through a whole sign-off: SIGNOFF PASS with setup +10.1 ps, hold +5.0
   ps on input ports and +10.4 ps between registers at FF (run record Twelfth full pass). Release
   1.2 needs a whole `make signoff` of that commit from a clean checkout.
-- The macros' clock leads the flop mean by 50.1 ps at SS but only 36.5 ps at FF.
+- The macros' clock leads the flop mean by 50.1 ps at SS but only 36.5 ps at FF. The clock check
+  reads "about 50 ps" as 40 to 60 ps at each corner and, since it judges the lead, fails at FF, so
+  `make signoff` of the current commit ends with that own check missed. The lead is buffer delay
+  that shrinks with the tree at FF, and a larger lead at SS would take most of the 12.6 ps of setup
+  left on the worst path into an SRAM (run record Macro clock lead).
 - CI takes about 30 minutes (30 min 27 s on an idle machine at e171e06) against an aim of 20.
   Timing-driven global placement alone takes 18 to 20 minutes, at four threads or eight.
 - Global route did not repeat once: run 44 took another path in its second repair round from the
