@@ -65,5 +65,28 @@ into them 19 ps at FF. The lead at FF is left as it is, and listed as a miss of 
 this cause. These paths rest on the macros' typical-only timing views, so their figures are
 estimates.
 
-Not run: no tree was built with the larger lead, so its effect on the flop skew, the insertion and
-the hold buffers at the SRAM inputs is not measured.
+A larger target
+---------------
+
+One tree was built with the larger lead, from run 46's placement (the same database that the flow
+of this commit places, with the same global placement log), with the macro target of the tree stage
+at 57 ps ahead of the flop mean in place of 50 ps. The clock check read both tree databases on
+placement estimates:
+
+=======================  ======================  ======================
+Tree stage (estimates)   target 50 ps (run 46)   target 57 ps (trial)
+=======================  ======================  ======================
+lead, SS                 44.4 ps                 47.8 ps
+lead, FF                 32.1 ps                 34.1 ps
+flop skew, SS / FF       82.6 / 75.6 ps          81.7 / 75.3 ps
+latest flop, SS          410.6 ps                410.6 ps
+=======================  ======================  ======================
+
+Seven ps more target moved the macros only 3.4 ps at SS and 2.0 ps at FF, because each macro buffer
+takes a whole tree net, chosen by arrival and by distance at 0.5 ps a micron, and the nets near the
+macros are few. Run 46's lead grew by 5.7 ps at SS and 4.4 ps at FF from the tree stage to the
+extracted final route, so the trial would end near 38.5 ps at FF, still short of 40 ps, and 53.5 ps
+at SS. Its global route was stopped, since the tree did not reach the range at FF.
+
+Not run: no tree with a lead of 40 ps or more at FF has been built, so the cost to the skew, the
+insertion and the setup into the SRAMs is an estimate from the paths above.

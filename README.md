@@ -110,7 +110,8 @@ net that it routes; the ECO's detailed route routes them all.
   reads "about 50 ps" as 40 to 60 ps at each corner and, since it judges the lead, fails at FF, so
   `make signoff` of the current commit ends with that own check missed. The lead is buffer delay
   that shrinks with the tree at FF, and a larger lead at SS would take most of the 12.6 ps of setup
-  left on the worst path into an SRAM (run record Macro clock lead).
+  left on the worst path into an SRAM. A tree aimed 7 ps earlier moved the macros only 3.4 ps at SS
+  and 2.0 ps at FF (run record Macro clock lead).
 - CI takes about 30 minutes (30 min 27 s on an idle machine at e171e06) against an aim of 20.
   Timing-driven global placement alone takes 18 to 20 minutes, at four threads or eight.
 - Global route did not repeat once: run 44 took another path in its second repair round from the
