@@ -197,8 +197,10 @@ separate 550 MHz clock, which must rise on the same ``clk`` edges as ``cfg_clk``
 reset`_).
 
 The port serves one access at a time. A write is taken only when its address and its data are both
-offered. ``cfg_awready`` and ``cfg_wready`` then rise together for one ``cfg_clk`` cycle, starting one
-cycle after the edge that saw both valids, and ``cfg_arready`` behaves the same way for a read. An address
+offered. ``cfg_awready`` and ``cfg_wready`` then rise together at the first ``cfg_clk`` edge at which the
+port is free and sees both valids, unless a waiting read goes first, and stay high for one ``cfg_clk``
+cycle, so the transfer is at the next ``cfg_clk`` edge. ``cfg_arready`` behaves the same way for a
+read. An address
 without its data does not block a waiting read. When a read and a write both wait, the write goes first
 after reset. After that, a write is followed by the waiting read and a read by the waiting write.
 
@@ -277,8 +279,11 @@ Ordering
 
 Responses leave in request order for their AXI ID and direction. This holds for real, rejected and
 malformed responses alike. The beats of one read leave back to back on ``rp_r*``, and read data of
-different IDs is never interleaved. A gap inside a read is only allowed while the mesh has not yet
-delivered the next beat. Responses of different IDs may leave in any order, and so may the reads and
+different IDs is never interleaved. While ``rp_rready`` is high, each beat of a read after the first
+leaves at the latest one cycle after the previous beat or 3 cycles after its own mesh transfer,
+whichever is later. The exception is a beat whose mesh transfer comes exactly 3 cycles before the
+previous beat leaves, because it arrives while that beat is read from the reorder buffer. It leaves 2
+cycles after that beat, after a gap of one cycle. Responses of different IDs may leave in any order, and so may the reads and
 writes of one ID.
 
 Hazard holds
@@ -309,7 +314,8 @@ last R beat or its B, including a beat that arrives in the cycle right after tha
 ``mesh_bid[6]`` set is always dropped, because write tags are 0 to 63. A dropped beat never reaches the
 root port and changes no state of its tag. For example, if read tag 9 has been given to a read that
 still waits in the issue queue, an R beat with ``mesh_rid`` 9 is dropped, and the read later gets the
-beats that follow its own AR transfer.
+beats that follow its own AR transfer. The mesh must not send an R beat or B for a tag at the edge of
+that tag's own AR or AW transfer.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -393,7 +399,8 @@ Counter                Counts
 Each counter is 32 bits wide and stops at 0xFFFFFFFF. A write to it (any data) clears it. An event in
 the core cycle that applies the clear is counted after the clear, so the counter then reads 1 (or 2),
 and no event is lost. A dropped R beat counts once per beat, and a stale two-beat line counts 2. An R
-beat and a B dropped in the same cycle add 2 to ``UNEXPECTED_COUNT``.
+beat and a B dropped in the same cycle add 2 to ``UNEXPECTED_COUNT``, the B one core cycle after the R
+beat, so a clear can fall between them.
 
 Registers
 ---------

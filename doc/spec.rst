@@ -84,13 +84,13 @@ Edge   Request path
 
 The budget against the specification's limits is as follows.
 
-=====================================  ========  =====  ======
-Path                                   Design    Limit  Margin
-=====================================  ========  =====  ======
-accept to mesh issue                   6         6      0
-accept to first zero beat (reject)     6         6      0
-in-order mesh beat to root-port beat   3         5      2
-=====================================  ========  =====  ======
+=====================================  ====================  =====  ======
+Path                                   Design                Limit  Margin
+=====================================  ====================  =====  ======
+accept to mesh issue                   6                     6      0
+accept to first zero beat (reject)     6                     6      0
+in-order mesh beat to root-port beat   3, or 5 in one case   5      0
+=====================================  ====================  =====  ======
 
 The first budget had the issue at edge 5, with the mesh output register loaded straight from the
 decision. In trial synthesis that path missed timing by 380 ps. The queue head therefore has its own
@@ -155,7 +155,9 @@ The release engine has a one-entry pick register, which a round-robin pick over 
 heads and ready (fake, or first beat in the buffer) refills. The pick is a find-first tree over the tags
 above the last pick, then over all tags. The mask of tags above the last pick is registered and trails
 the pick register by one cycle, which keeps the compare out of the pick loop, so a ready head waits at
-most 2 x 128 picks. A tag that was picked or started in the last cycle stays a head until its removal
+most 2 x 128 picks. A line of an accepted read is ready once its first mesh beat has been taken and it
+is the head of its ID, whichever comes later. From then on at most 260 other lines, of any ID and real
+or fake, start on ``rp_r*`` before it. A tag that was picked or started in the last cycle stays a head until its removal
 and is masked until then. When nothing else is ready, a head whose first beat is in the capture
 register, or whose reject or malformed decision has just been registered, starts at once without the
 pick. This gives the 3 and 6 cycles of the budget.
@@ -290,7 +292,9 @@ logic takes reset at every edge at which ``rst_n`` is sampled low, from R0 on (t
 Ports and registers, section Reset edges). The core-clock outputs are at their reset values in the
 cycle that begins at R0, and the ``cfg_*`` outputs, which change only at ``cfg_clk`` edges, from the
 cycle that begins at R1. If ``test_mode`` falls while ``rst_n`` is still low, the reset goes on through
-the synchronizer and ends as a functional one, with E2 the first functional edge.
+the synchronizer and ends as a functional one, with E2 the first functional edge. When ``test_mode`` is
+1 at R0 and 0 at R1, the logic runs once more at R1, so outputs may change at R1, and from R2 the
+reset is the functional one of the table Reset edges.
 
 The block, the root port's master, the mesh port and the configuration master share one reset. There
 is no reset of one clock domain alone. This keeps the AXI channels consistent across a reset, because

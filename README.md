@@ -51,7 +51,7 @@ and `signoff run --release` then passed too (29 passed).
 | Four-state reset (own check) | no unknown control output | pass | run 46, `make reset-x` |
 | Accept to mesh issue | 6 cycles or fewer | 6 | bench `latency`, run 46 sign-off |
 | Rejected read to first zero beat | 6 cycles or fewer | 6 | bench `latency`, run 46 sign-off |
-| Mesh read beat to root port | 5 cycles or fewer | 3 | bench `latency`, run 46 sign-off |
+| Mesh read beat to root port | 5 cycles or fewer | 3 for a line's first beat; a later beat can take 5 (Ports and registers, section Ordering) | bench `latency`, run 46 sign-off |
 | Read throughput | 32 GB/s or more | 33.96 GB/s | bench `workload`, run 46 sign-off |
 | Write throughput | 32 GB/s or more | 33.64 GB/s | bench `workload`, run 46 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 46 sign-off |
