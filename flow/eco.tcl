@@ -103,6 +103,28 @@ foreach net [$block getNets] {
 }
 puts "ECO: guides of [dict size $saved_guides] nets kept"
 
+# Wires
+# repair_timing judges a block whose every net has wires as routed: it then
+# takes its parasitics source to be the detailed route, whatever estimate
+# was made before, and rebuffers a net on the global router's routes, which
+# this session has not made. In run 49 the second round crashed there, with
+# signal 11 in the global router's getPinGridPositions under a setup
+# rebuffer, and with -skip_buffering it crashed too. The block is routed
+# again in full below, so every wire goes here, before repair; the
+# extraction read above is what the timing of every net rests on, and with
+# the wires gone repair estimates the nets it changes from placement.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+if {[design_is_routed]} {
+  error "ECO: the block still counts as routed after its wires were removed"
+}
+puts "ECO: wires of $removed nets removed before repair"
+
 # Parasitics of new nets
 # Repair estimates the nets it changes from placement. While the routed
 # block's guides are loaded it builds them from global routes instead, and
@@ -399,19 +421,11 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $kept] nets keep their guides, $rerouted take a new global route"
 
-# Every wire goes, the clock tree's too, so that each net is routed with
-# the rules of its neighbours in place. The global router passes over a net
-# that still has wires, so they go before it runs. The new global route gives
-# every net guides, and the kept nets then get theirs back.
-set removed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
-}
-puts "ECO: wires of $removed nets removed"
-
+# Every wire went before the repair (see above), the clock tree's too, so
+# that each net is routed with the rules of its neighbours in place, and the
+# global router, which passes over a net that still has wires, routes them
+# all. The new global route gives every net guides, and the kept nets then
+# get theirs back.
 # That global route of the whole block ended with 58 edges over capacity on
 # M4 to M6 in run 35 (GRT-0116), where the route stage's had none. It is
 # allowed here, because all but a few hundred nets get the route stage's
