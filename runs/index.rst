@@ -452,6 +452,15 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router after each ECO round); routing check, deck and LVS pass
      - 104,256 cells, 14,843 um2 of cells, 798,730 um of wire; flop skew 74.5 ps SS, latest flop 345.3 ps SS; hold buffers 4.49%; SIGNOFF PASS, 29 passed with the lock compared (run record Twelfth full pass)
+   * - 49
+     - clean checkout of 5e0688d, moved to 1b2cee0 during global placement
+     - second ECO round; the tool crashed in setup repair
+     - -10.8 (after ECO round 1)
+     - n/a
+     - +5.9 at FF (after ECO round 1)
+     - 0
+     - 0 (router after ECO round 1)
+     - global and detailed route as run 44 (-48.8 and -60.6 ps); signal 11 in the global router under a setup rebuffer, fixed in 4ebf5b4 (run record Thirteenth full pass)
 
 Records
 -------
@@ -478,4 +487,5 @@ Records
    eleventh_full_pass
    twelfth_full_pass
    macro_clock_lead
+   thirteenth_full_pass
    status_history

@@ -104,8 +104,10 @@ net that it routes; the ECO's detailed route routes them all.
   because flat timing at the chip level reads hold inside a block a few ps worse than the block
   alone, and to 5 ps on input ports, whose minimum budget of 0 ps is the chip's bound. Run 48 ran it
   on run 46's detailed route through a whole sign-off: SIGNOFF PASS with setup +10.1 ps, hold +5.0
-  ps on input ports and +10.4 ps between registers at FF (run record Twelfth full pass). Release
-  1.2 needs a whole `make signoff` of that commit from a clean checkout.
+  ps on input ports and +10.4 ps between registers at FF (run record Twelfth full pass). Run 49,
+  the first whole `make signoff` for release 1.2, stopped when the tool crashed in the second ECO
+  round's setup repair; the ECO now removes the wires before repair, which avoids it (run record
+  Thirteenth full pass). Release 1.2 needs a whole `make signoff` of that commit.
 - The macros' clock leads the flop mean by 50.1 ps at SS but only 36.5 ps at FF. The clock check
   reads "about 50 ps" as 40 to 60 ps at each corner and, since it judges the lead, fails at FF, so
   `make signoff` of the current commit ends with that own check missed. The lead is buffer delay
@@ -114,8 +116,10 @@ net that it routes; the ECO's detailed route routes them all.
   and 2.0 ps at FF (run record Macro clock lead).
 - CI takes about 30 minutes (30 min 27 s on an idle machine at e171e06) against an aim of 20.
   Timing-driven global placement alone takes 18 to 20 minutes, at four threads or eight.
-- Global route did not repeat once: run 44 took another path in its second repair round from the
-  same placement and tree as runs 40 and 46, for a reason not found.
+- Global route takes one of two paths in its second repair round from the same placement and tree:
+  runs 40 and 46 took one, runs 44 and 49 the other, and a repeat of run 49's stage on its machine
+  matched it line for line, so the stage repeats on one machine. What differs between those
+  sessions was not found (run record Thirteenth full pass).
 - Paths through the SRAMs are estimates, since the macros have typical-only timing views.
 
 One-beat reads from a single AXI ID run at half rate, a limit of the design that the specification
