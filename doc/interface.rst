@@ -197,12 +197,12 @@ separate 550 MHz clock, which must rise on the same ``clk`` edges as ``cfg_clk``
 reset`_).
 
 The port serves one access at a time. A write is taken only when its address and its data are both
-offered. ``cfg_awready`` and ``cfg_wready`` then rise together at the first ``cfg_clk`` edge at which the
-port is free and sees both valids, unless a waiting read goes first, and stay high for one ``cfg_clk``
-cycle, so the transfer is at the next ``cfg_clk`` edge. ``cfg_arready`` behaves the same way for a
-read. An address
-without its data does not block a waiting read. When a read and a write both wait, the write goes first
-after reset. After that, a write is followed by the waiting read and a read by the waiting write.
+offered. ``cfg_awready`` and ``cfg_wready`` then rise together at the first ``cfg_clk`` edge at which
+the port is free and sees both valids, unless a waiting read goes first, and stay high for one
+``cfg_clk`` cycle, so the transfer is at the next ``cfg_clk`` edge. ``cfg_arready`` behaves the same way
+for a read. An address without its data does not block a waiting read. When a read and a write both
+wait, the write goes first after reset. After that, a write is followed by the waiting read and a read
+by the waiting write.
 
 Requests
 --------
@@ -278,12 +278,12 @@ Ordering
 --------
 
 Responses leave in request order for their AXI ID and direction. This holds for real, rejected and
-malformed responses alike. The beats of one read leave back to back on ``rp_r*``, and read data of
-different IDs is never interleaved. While ``rp_rready`` is high, each beat of a read after the first
-leaves at the latest one cycle after the previous beat or 3 cycles after its own mesh transfer,
-whichever is later. The exception is a beat whose mesh transfer comes exactly 3 cycles before the
-previous beat leaves, because it arrives while that beat is read from the reorder buffer. It leaves 2
-cycles after that beat, after a gap of one cycle. Responses of different IDs may leave in any order, and so may the reads and
+malformed responses alike. The beats of one read leave in order on ``rp_r*``, and read data of different
+IDs is never interleaved. While ``rp_rready`` is high, each beat of a read after the first leaves at the
+latest one cycle after the previous beat or 3 cycles after its own mesh transfer, whichever is later.
+The exception is a beat whose mesh transfer comes exactly 3 cycles before the previous beat leaves,
+because it arrives while that beat is read from the reorder buffer. It leaves 2 cycles after that beat,
+after a gap of one cycle. Responses of different IDs may leave in any order, and so may the reads and
 writes of one ID.
 
 Hazard holds

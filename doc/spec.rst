@@ -151,14 +151,14 @@ breaks the order of an ID (see `Protocol models`_).
 Release engine
 ~~~~~~~~~~~~~~
 
-The release engine has a one-entry pick register, which a round-robin pick over the tags that are
-heads and ready (fake, or first beat in the buffer) refills. The pick is a find-first tree over the tags
-above the last pick, then over all tags. The mask of tags above the last pick is registered and trails
-the pick register by one cycle, which keeps the compare out of the pick loop, so a ready head waits at
-most 2 x 128 picks. A line of an accepted read is ready once its first mesh beat has been taken and it
-is the head of its ID, whichever comes later. From then on at most 260 other lines, of any ID and real
-or fake, start on ``rp_r*`` before it. A tag that was picked or started in the last cycle stays a head until its removal
-and is masked until then. When nothing else is ready, a head whose first beat is in the capture
+The release engine has a one-entry pick register, which a round-robin pick over the tags that are heads
+and ready (fake, or first beat in the buffer) refills. The pick is a find-first tree over the tags above
+the last pick, then over all tags. The mask of tags above the last pick is registered and trails the
+pick register by one cycle, which keeps the compare out of the pick loop, so a ready head waits at most
+2 x 128 picks. A line of an accepted read is ready once its first mesh beat has been taken and it is the
+head of its ID, whichever comes later. From then on at most 260 other lines, of any ID and real or fake,
+start on ``rp_r*`` before it. A tag that was picked or started in the last cycle stays a head until its
+removal and is masked until then. When nothing else is ready, a head whose first beat is in the capture
 register, or whose reject or malformed decision has just been registered, starts at once without the
 pick. This gives the 3 and 6 cycles of the budget.
 
