@@ -8,16 +8,16 @@ AXI4-Lite port on its north edge. The ports and registers are specified in Ports
 notes cover what the chip must provide around the block, what it gets from the block, and how
 software drives it.
 
-The block is signed off. Release 1.1 is run 46 (release notes), whose whole sign-off ended SIGNOFF
-PASS; the limits that the chip must allow for are listed under `Known misses and limits`_. Release
-1.0 (run 38) was not signed off, and its views are replaced by those of release 1.1.
+The block is signed off. Release 1.2 is run 50 (release notes), whose whole sign-off ended SIGNOFF
+PASS; the limits that the chip must allow for are listed under `Known misses and limits`_. Its views
+replace those of release 1.1 (run 46); release 1.0 (run 38) was not signed off.
 
 Outline and pins
 ----------------
 
 The block is a rectangle 1.5 times taller than wide. The outline was fixed at RTL freeze. The die is
 158.274 x 235.170 um and the core 153.954 x 230.850 um, 2.16 um in from each die edge. The
-specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 46).
+specification's limits hold the die area between 37,221.0 and 37,221.6 um2 (37,221.3 um2 in run 50).
 
 ======  =====  =====  ===========  ===============================================================================
 Edge    Layer  Pins   Pin step     Pins, in order
@@ -52,7 +52,7 @@ TT      210.0 ps                      206.9 ps
 FF      180.7 ps                      177.5 ps
 ======  ============================  =================================
 
-These are the mean clock arrivals at the core registers of run 46 on the extracted layout, from
+These are the mean clock arrivals at the core registers of run 50 on the extracted layout, from
 sign-off's port skew check (all three corners) and the block's own clock check
 (``scripts/clock_groups.tcl``, ``make check-clock``, SS and FF), which gives insertion and skew per
 sink group. Skew is the spread of the arrivals midway between early and late, and the latest
@@ -62,15 +62,15 @@ arrival is the insertion that the targets limit. ``make views`` writes the same 
 =============================  ======  =========  =========  ===========  =========  =========  ===========
 Sink group                     Sinks   Mean, SS   Skew, SS   Latest, SS   Mean, FF   Skew, FF   Latest, FF
 =============================  ======  =========  =========  ===========  =========  =========  ===========
-core flops                     17,256  268.8 ps   76.4 ps    347.3 ps     180.7 ps   61.1 ps    240.1 ps
-SRAM clock pins                31      218.7 ps   37.0 ps    250.8 ps     144.2 ps   28.2 ps    169.8 ps
-divided domain (``cfg_clk``)   204     266.2 ps   16.7 ps    295.5 ps     177.5 ps   15.6 ps    201.2 ps
+core flops                     17,256  268.1 ps   74.5 ps    345.3 ps     180.5 ps   59.3 ps    238.4 ps
+SRAM clock pins                31      217.9 ps   38.5 ps    251.9 ps     143.8 ps   29.0 ps    170.7 ps
+divided domain (``cfg_clk``)   204     266.3 ps   16.8 ps    295.7 ps     178.3 ps   15.6 ps    202.0 ps
 =============================  ======  =========  =========  ===========  =========  =========  ===========
 
 The targets are 80 ps of skew at the core flops, 350 ps of insertion to core sinks and 420 ps through
-the divider, and all pass, the insertion to core flops by 2.7 ps at SS. The SRAM clock pins are
+the divider, and all pass, the insertion to core flops by 4.7 ps at SS. The SRAM clock pins are
 meant to run about 50 ps ahead of the flop mean (the clock check accepts 40 to 60 ps), and they run
-50.1 ps ahead at SS and 36.5 ps at FF, a miss at FF. The lead is made of tree buffers and shrinks
+50.2 ps ahead at SS and 36.7 ps at FF, a miss at FF. The lead is made of tree buffers and shrinks
 with them at the fast corner.
 
 The 550 MHz configuration clock ``cfg_clk`` is divided from ``clk`` inside the block by a clock gate
@@ -188,10 +188,10 @@ power grid into the sign-off configuration.
 
 The specification's static drop limit is 3% on each rail inside the block, measured from those
 feed points. The drop of the chip's own grid to the bumps adds to it and must be budgeted on top.
-Run 46 gave 1.69% (11.8 mV) on VDD and 2.39% (16.7 mV) on VSS, with the activity of the sustained
+Run 50 gave 1.70% (11.9 mV) on VDD and 2.39% (16.7 mV) on VSS, with the activity of the sustained
 workload.
 
-The power of that workload was 170.8 mW at TT in run 46, of which 123.8 mW was in the macros. The macros have only typical Liberty
+The power of that workload was 170.8 mW at TT in runs 46 and 50, of which 123.8 mW was in the macros in run 46. The macros have only typical Liberty
 views, and sign-off charges each macro its Liberty power plus the estimate below, so the macro power
 and the drop figures are estimates.
 
@@ -336,15 +336,17 @@ keeps its verdict line, so it shows a miss of the skew or insertion targets as F
 Known misses and limits
 -----------------------
 
-Release 1.1 (run 46) has no open sign-off item and an empty pending list. What the chip must still
+Release 1.2 (run 50) has no open sign-off item and an empty pending list. What the chip must still
 allow for:
 
 ==========================  ==============================================  ==============================================================
-Item                        Figure (run 46)                                 What it means for the chip
+Item                        Figure (run 50)                                 What it means for the chip
 ==========================  ==============================================  ==============================================================
-setup margin, ``func``, SS  +11.1 ps at 1.1 GHz with 5% OCV                 little room for a slower clock edge or more uncertainty at the top
-hold margin                 +3.9 ps (``shift`` at FF), +4.1 ps (``func``)   flat timing at the top may read a few ps worse than the views
-core insertion              347.3 ps at SS (target 350)                     the chip tree must use the insertion in `Clocks`_
+setup margin, ``func``, SS  +10.1 ps at 1.1 GHz with 5% OCV                 little room for a slower clock edge or more uncertainty at the top
+hold margin                 +5.0 ps (input port, ``func`` and ``shift``     flat timing at the top may read a few ps worse than the views
+                            at FF)
+core insertion              345.3 ps at SS (target 350)                     the chip tree must use the insertion in `Clocks`_
+SRAM clock lead             50.2 ps at SS, 36.7 ps at FF (about 50 ps)      the SRAM clocks arrive less early at FF than planned (a miss)
 SRAM views                  typical only                                    SRAM timing arcs, macro power and drop figures are estimates
 parasitics                  one extraction for SS and FF                    corner spread of the wires is not in the SPEF
 ==========================  ==============================================  ==============================================================

@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``ssf`` is the routed block of run 50, signed off, with the views that chip
+integration takes. It replaces release 1.1 (run 46): its ECO repairs hold to 10 ps between
+registers and to 5 ps on input ports, removes every wire before repair, and its clock check judges
+the macros' clock lead, which misses at FF.
+
+Build
+~~~~~
+
+============================  ==================================================================
+Release commit                8ea0ed0 (the flow, bench and constraints of 4ebf5b4, the documents
+                              of 2e9a101 and run 50's recorded figures; the commits after it
+                              change documents, records and the floorplan picture only)
+Run                           run 50, ``make signoff`` on a clean clone of 831a2fe, moved to
+                              4ebf5b4 and 2e9a101 during global placement (run record
+                              Fourteenth full pass)
+Sign-off                      SIGNOFF PASS: 28 passed (``make signoff``'s own sign-off step;
+                              recorded figures 21 of 21 matched)
+Recorded figures              ``signoff run --record`` on the same build: SIGNOFF PASS, 28
+                              passed; it wrote ``runs/signoff.csv``
+Release bars                  SIGNOFF PASS: 29 passed, locked limits and recorded figures
+                              matched (``signoff run --release`` on the same build, from the
+                              release commit's checkout)
+============================  ==================================================================
+
+``make signoff`` of run 50 ended with status 1, because its clock check missed the macros' clock
+lead at FF; every other own check and the sign-off step passed.
+
+Signed off and passing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of ``signoff run signoff/ssf.toml``: function (bench with its latency and throughput
+goals, coverage of 99.7% of lines and 99.3% of branches with no exclusion, mutants 30 of 30 and 20
+of 20, equivalence, RTL match, gate-level simulation of both netlists), layout (routing check, DRC
+deck, LVS, grid, static drop of 1.70% on VDD and 2.39% on VSS against 3%, size, the fixed outline
+of 37,221.3 um2), timing (setup +10.1 ps at SS and hold +5.0 ps at worst, in the ``func`` and
+``shift`` modes at SS, TT and FF; cell slew 0.299 ns at worst and capacitance; clock-pin slew 38.0
+ps at TT against 60; port skew 38.4 ps at most against 45). The own checks: flop skew 74.5 ps at SS
+and 59.3 ps at FF (target 80), core insertion 345.3 ps at SS (350), 295.7 ps through the divider
+(420), the macros' clock 50.2 ps ahead of the flop mean at SS, hold buffers 4.49% of cell area,
+SLVT share 9.1%, scan flush of all 16 chains, four-state reset, and the planted faults of each.
+
+Open
+~~~~
+
+Nothing that sign-off judges; ``signoff/pending`` is empty. The macros' clock leads the flop mean
+by 36.7 ps at FF, under the 40 to 60 ps that the clock check reads "about 50 ps" as (run record
+Macro clock lead). The margins are small (setup 10.1 ps, hold 5.0 ps on an input port, 4.7 ps under
+the insertion target); the integration notes list what the chip must allow for.
+
 Release 1.1
 -----------
 
@@ -146,9 +198,10 @@ repository. They are:
 - ``ssf_clock.rpt``: insertion and skew per sink group at SS and FF.
 
 To build them, check out the release commit and run ``make views`` (or ``make signoff`` for the
-views and the whole sign-off); the flow repeats at its pinned thread counts. The integration notes
+views and the whole sign-off); the flow repeats at its pinned thread counts on one machine, though
+global route has taken one of two paths on different machines (README, Open). The integration notes
 (Hand-off views, Clocks, Known misses and limits) describe each view and the figures of release
-1.1.
+1.2.
 
 Known limits
 ------------

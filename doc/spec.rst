@@ -736,13 +736,13 @@ These are known and not yet closed.
   ID run at half rate (design review R2-5).
 * A high-half granule write commits whatever low half is staged (design review S-4).
 * ``ssf_rob`` and ``ssf_bresp`` carry the same round-robin search tree as separate code.
-* The block is signed off from run 46 (run record of the tenth full pass), a whole ``make signoff``
-  that ended SIGNOFF PASS, with setup +11.1 ps at SS and hold +3.9 ps, and every own check passing
-  (flop skew 76.4 ps and insertion 347.3 ps at SS). Release 1.0 (run 38) was not signed off: it
-  ended with setup (-41.6 ps at SS on 7 endpoints), cell slew (8 pins on one net) and clock-pin
-  slew (131.2 ps at TT on 19 pins) over their limits, and the flop skew (88.2 ps at SS) over the
-  clock tree target.
-* The margins of run 46 are small: 11.1 ps of setup at SS, 3.9 ps of hold, 2.7 ps under the core
-  insertion target and 3.6 ps under the flop skew target at SS.
+* The block is signed off from run 50 (run record of the fourteenth full pass), a whole ``make
+  signoff`` that ended SIGNOFF PASS, with setup +10.1 ps at SS and hold +5.0 ps, and every own check
+  passing but the SRAM clock lead at FF (36.7 ps against about 50 ps; flop skew 74.5 ps and
+  insertion 345.3 ps at SS). Release 1.0 (run 38) was not signed off: it ended with setup (-41.6 ps
+  at SS on 7 endpoints), cell slew (8 pins on one net) and clock-pin slew (131.2 ps at TT on 19
+  pins) over their limits, and the flop skew (88.2 ps at SS) over the clock tree target.
+* The margins of run 50 are small: 10.1 ps of setup at SS, 5.0 ps of hold, 4.7 ps under the core
+  insertion target and 5.5 ps under the flop skew target at SS.
 * The scan flush simulation covers shift only. Capture cycles are left to timing in the ``shift``
   mode, and the simulation uses zero-delay RVT models for every threshold voltage.

@@ -461,6 +461,15 @@ the placer's report, and utilization counts cells, taps and macros over the core
      - 0
      - 0 (router after ECO round 1)
      - global and detailed route as run 44 (-48.8 and -60.6 ps); signal 11 in the global router under a setup rebuffer, fixed in 4ebf5b4 (run record Thirteenth full pass)
+   * - 50
+     - clean checkout of 831a2fe, moved to 4ebf5b4 and 2e9a101 during global placement
+     - GDS, whole sign-off (release 1.2)
+     - +10.1 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 (router after each ECO round); routing check, deck and LVS pass
+     - 104,256 cells, 14,843 um2 of cells, 798,729 um of wire; global route as run 46; ECO figures as run 48; flop skew 74.5 ps SS, latest flop 345.3 ps SS; macro lead 36.7 ps at FF missed; SIGNOFF PASS (run record Fourteenth full pass)
 
 Records
 -------
@@ -488,4 +497,5 @@ Records
    twelfth_full_pass
    macro_clock_lead
    thirteenth_full_pass
+   fourteenth_full_pass
    status_history

@@ -85,6 +85,14 @@ skew came to 76.4 ps at SS. Run 44, ``make signoff`` with that ECO, was lost wit
 second ECO round. Run 46, ``make signoff`` on a clean clone of 4064845, repeated run 40's route and
 run 45's ECO and ended SIGNOFF PASS with every own check passing.
 
+Runs 47 and 48 (run records Eleventh and Twelfth full pass) tried hold margins in the ECO on run 46's
+detailed route, and run 48's (10 ps between registers, 5 ps on input ports) was kept. The clock
+check then judged the macros' clock lead too, which misses at FF (run record Macro clock lead). Run
+49, ``make signoff`` for release 1.2, crashed in the tool's setup repair in its second ECO round,
+and the ECO now removes the wires before repair (run record Thirteenth full pass). Run 50, a clean
+``make signoff`` with that ECO, ended SIGNOFF PASS with every own check but the macro lead at FF
+passing, and is release 1.2 (run record Fourteenth full pass).
+
 Routed layout picture
 ---------------------
 

@@ -5,57 +5,58 @@ space from its stream ID, checks the target address against eight base/limit reg
 table, and sends accepted requests to the mesh under a new tag. Rejected requests get zero data or an
 OKAY write response, and every response leaves in request order for its AXI ID. The block is one flat
 ASAP7 level at 1.1 GHz with 18 SRAM macros and about 92,000 standard cells. It is **signed off**:
-run 46, a `make signoff` on a clean checkout of 4064845, ended SIGNOFF PASS with every own check
-of that commit passing, and the recorded figures below are its own. The clock check has since
-judged the macros' clock lead as well, which misses at FF (see Open). It is release 1.1 (`doc/release.rst`), whose
-release bars (`signoff run --release`) passed on the same build; release 1.0 (run 38) was not
-signed off. The ECO stage has changed since 4064845 and is not yet in a release (see Open).
+run 50, a `make signoff` on a clean checkout that ran the flow of 4ebf5b4, ended SIGNOFF PASS, and
+the recorded figures below are its own. Every own check passed but one: the macros' clock leads the
+flop mean by 36.7 ps at FF, under the 40 to 60 ps that the clock check reads "about 50 ps" as (see
+Open). It is release 1.2 (`doc/release.rst`), whose release bars (`signoff run --release`) passed on
+the same build (29 passed); releases 1.1 (run 46) and 1.0 (run 38) came before it, and 1.0 was not signed
+off.
 
 <img src="runs/ssf_floorplan.png" width="400" alt="floorplan of the ssf block">
 
-The floorplan picture is run 46's, drawn by `flow/layout_image.py` from its final DEF (macros, cell
+The floorplan picture is run 50's, drawn by `flow/layout_image.py` from its final DEF (macros, cell
 density, clock buffers above the leaves and clock gates, pins by side; the local leaf buffers stand
 in the channel west of the reorder buffer's SRAMs). The placed layout of run 3 is `runs/ssf_placed.png`, and the routed layout of
 runs 9 and 18 is `runs/ssf_routed.png`.
 
 ## Targets and results
 
-The figures are those of run 46 (run record Tenth full pass): `make signoff` on a clean clone of
-4064845, from synthesis through both ECO rounds, the finish stage, the views and every own check to
-`signoff run signoff/ssf.toml`, which ended SIGNOFF PASS (28 passed, recorded figures matched). Its
-pending list was emptied (6ef537c, a commit that changes no flow file) while its second ECO round
-ran. `signoff run --record` on the same build wrote `runs/signoff.csv` (SIGNOFF PASS, 28 passed),
-and `signoff run --release` then passed too (29 passed).
+The figures are those of run 50 (run record Fourteenth full pass): `make signoff` on a clean clone
+of 831a2fe, moved to 4ebf5b4 and then 2e9a101 during global placement, from synthesis through both
+ECO rounds, the finish stage, the views and every own check to `signoff run signoff/ssf.toml`, which
+ended SIGNOFF PASS (28 passed, recorded figures matched). `signoff run --record` on the same build
+wrote `runs/signoff.csv` (SIGNOFF PASS, 28 passed, 8ea0ed0). Figures that run 50 did not measure
+name their run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, SS, 5% OCV | met | +11.1 ps (release 1.0: -41.6 ps) | run 46 sign-off, 4064845 |
-| Hold, func and shift | met at every corner | met, +3.9 ps worst (shift, FF) | run 46 sign-off |
-| Cell slew | 0.32 ns | none over; worst 0.292 ns at SS | run 46 sign-off |
-| Port skew | 45 ps from the mean | 39.4 ps at SS, 36.3 at TT, 35.0 at FF; none over | run 46 sign-off |
-| Clock-pin slew | 60 ps at TT (sign-off's clock check; the SDC sets no limit of its own) | 38.3 ps; none over (release 1.0: 131.2 ps on 19 pins) | run 46 sign-off |
-| Router, routing check, DRC deck, LVS | clean | 0 router violations after each ECO round; routing check, deck and LVS pass | run 46 sign-off |
-| Equivalence, RTL match, gate simulation | pass | pass | run 46 sign-off |
-| Core skew at flops (own check) | 80 ps or less | 76.4 ps SS, 61.1 ps FF | run 46, `scripts/clock_groups.tcl` |
-| Insertion, core flops (own check) | 350 ps or less | 347.3 ps SS, 240.1 ps FF | run 46, `scripts/clock_groups.tcl` |
-| Insertion through the divider (own check) | 420 ps or less | 295.5 ps SS, 201.2 ps FF | run 46, `scripts/clock_groups.tcl` |
-| Macro clock ahead of flop mean (own check, read as 40 to 60 ps) | about 50 ps | 50.1 ps SS; **missed at FF**, 36.5 ps | run 46, `scripts/clock_groups.tcl` |
-| Hold buffers | under 10% of cell area | 4.26% (8,656 buffers, 631.1 um2) | run 46, `scripts/cell_mix.tcl` |
-| SLVT share | 28% of cells or less | 9.1% | run 46, `scripts/cell_mix.tcl` |
+| Setup, func, SS, 5% OCV | met | +10.1 ps (release 1.1: +11.1 ps; release 1.0: -41.6 ps) | run 50 sign-off, 4ebf5b4 |
+| Hold, func and shift | met at every corner | met, +5.0 ps worst (func, FF, on an input port; +10.4 ps between registers in run 48) | run 50 sign-off |
+| Cell slew | 0.32 ns | none over; worst 0.299 ns at SS | run 50 sign-off |
+| Port skew | 45 ps from the mean | 38.4 ps at SS, 35.4 at TT, 34.2 at FF; none over | run 50 sign-off |
+| Clock-pin slew | 60 ps at TT (sign-off's clock check; the SDC sets no limit of its own) | 38.0 ps; none over (release 1.0: 131.2 ps on 19 pins) | run 50 sign-off |
+| Router, routing check, DRC deck, LVS | clean | 0 router violations after each ECO round; routing check, deck and LVS pass | run 50 sign-off |
+| Equivalence, RTL match, gate simulation | pass | pass | run 50 sign-off |
+| Core skew at flops (own check) | 80 ps or less | 74.5 ps SS, 59.3 ps FF | run 50, `scripts/clock_groups.tcl` |
+| Insertion, core flops (own check) | 350 ps or less | 345.3 ps SS, 238.4 ps FF | run 50, `scripts/clock_groups.tcl` |
+| Insertion through the divider (own check) | 420 ps or less | 295.7 ps SS, 202.0 ps FF | run 50, `scripts/clock_groups.tcl` |
+| Macro clock ahead of flop mean (own check, read as 40 to 60 ps) | about 50 ps | 50.2 ps SS; **missed at FF**, 36.7 ps | run 50, `scripts/clock_groups.tcl` |
+| Hold buffers | under 10% of cell area | 4.49% (9,145 buffers, 666.8 um2) | run 50, `scripts/cell_mix.tcl` |
+| SLVT share | 28% of cells or less | 9.1% | run 50, `scripts/cell_mix.tcl` |
 | Utilization, outline | 56% at 1.5:1 | 56.0% of synthesis, 57.2% placed (run 6, 03a13ea); 60.7% routed (run 46); core 1.499:1 | runs 6 and 46 |
-| Die area (fixed outline) | 37,221.0 to 37,221.6 um2 | 37,221.3 um2, die 158.274 x 235.170 um | run 46 sign-off |
-| Synthesized cells, buffers and ties aside | 138,000 or fewer (1.5 times the planned 92,000) | 83,972 (92,123 in all) | run 46 sign-off |
-| Static IR drop | 3% per rail | 1.69% VDD, 2.39% VSS | run 46 sign-off |
-| Power, sustained workload | (figure only) | 170.8 mW at TT (estimate, typical-only SRAM views) | run 46 sign-off |
-| Scan flush, all 16 chains (own check) | every bit | pass (17,458 flops in 16 chains) | run 46, `scripts/scan_flush.sh` |
-| Four-state reset (own check) | no unknown control output | pass | run 46, `make reset-x` |
-| Accept to mesh issue | 6 cycles or fewer | 6 | bench `latency`, run 46 sign-off |
-| Rejected read to first zero beat | 6 cycles or fewer | 6 | bench `latency`, run 46 sign-off |
-| Mesh read beat to root port | 5 cycles or fewer | 3 for a line's first beat; a later beat can take 5 (Ports and registers, section Ordering) | bench `latency`, run 46 sign-off |
-| Read throughput | 32 GB/s or more | 33.96 GB/s | bench `workload`, run 46 sign-off |
-| Write throughput | 32 GB/s or more | 33.64 GB/s | bench `workload`, run 46 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 46 sign-off |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches, no exclusion | run 46 sign-off |
+| Die area (fixed outline) | 37,221.0 to 37,221.6 um2 | 37,221.3 um2, die 158.274 x 235.170 um | run 50 sign-off |
+| Synthesized cells, buffers and ties aside | 138,000 or fewer (1.5 times the planned 92,000) | 83,972 (92,123 in all) | run 50 sign-off |
+| Static IR drop | 3% per rail | 1.70% VDD, 2.39% VSS | run 50 sign-off |
+| Power, sustained workload | (figure only) | 170.8 mW at TT (estimate, typical-only SRAM views) | run 50 sign-off |
+| Scan flush, all 16 chains (own check) | every bit | pass (17,458 flops in 16 chains) | run 50, `scripts/scan_flush.sh` |
+| Four-state reset (own check) | no unknown control output | pass | run 50, `make reset-x` |
+| Accept to mesh issue | 6 cycles or fewer | 6 | bench `latency`, run 50 sign-off |
+| Rejected read to first zero beat | 6 cycles or fewer | 6 | bench `latency`, run 50 sign-off |
+| Mesh read beat to root port | 5 cycles or fewer | 3 for a line's first beat; a later beat can take 5 (Ports and registers, section Ordering) | bench `latency`, run 50 sign-off |
+| Read throughput | 32 GB/s or more | 33.96 GB/s | bench `workload`, run 50 sign-off |
+| Write throughput | 32 GB/s or more | 33.64 GB/s | bench `workload`, run 50 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 50 sign-off |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches, no exclusion | run 50 sign-off |
 
 ## Closed
 
@@ -68,7 +69,7 @@ record Mutants). The outline is fixed at a die of 158.274 x 235.170 um and a cor
 gate-level simulation, LVS, the DRC deck, sign-off's routing check, static drop, setup and hold at
 every corner and mode, cell slew, clock-pin slew and port skew pass, as do the own checks: flop skew,
 core insertion, the insertion through the divider, the hold-buffer and SLVT shares, the scan flush
-and the four-state reset (run 46). The macros' clock lead passes at SS only (see Open).
+and the four-state reset (run 50). The macros' clock lead passes at SS only (see Open).
 
 The planned size is 92,000 cells, from the first synthesis at the smallest region count (8), and
 sign-off's size bar is 1.5 times that. The first estimate of 50,000 cells is withdrawn, because the
@@ -86,7 +87,7 @@ those driven by a gate and splits the loads of those driven by a buffer. It runs
 then `5_4_eco` on the first round's extraction, which passes the database on when nothing is left to
 repair). The finish stage then moves the logic cells of the worst setup paths to SLVT in place, on
 the last round's extraction, since that keeps every wire. The ECO rounds ended with no router
-violation in runs 34, 38, 40, 43 and 46 and passed sign-off's routing check (run 40 failed it only
+violation in runs 34, 38, 40, 43, 46 and 50 and passed sign-off's routing check (run 40 failed it only
 because its database was written after extraction, fixed in fd2b099). That check, in the version
 used here, holds nets with a non-default rule to the LEF's spacing rather than to the rule's (its
 own note), so the clock trunk rule's double spacing rests on the router, which keeps it for every
@@ -96,28 +97,24 @@ net that it routes; the ECO's detailed route routes them all.
 
 `signoff/pending` is empty: nothing that sign-off judges is open. What stays open or thin:
 
-- Margins are small. Setup at SS is +11.1 ps and hold +3.9 ps (shift mode at FF); core insertion is
-  347.3 ps against 350 ps and flop skew 76.4 ps against 80 ps at SS. The ECO's clock leaf pass moves no
-  leaf past the latest flop less 5 ps, so it leaves the insertion as the tree stage built it (347.3 ps
-  before and after the pass).
-- The ECO of the current commit is not yet in a release. It repairs hold to 10 ps between registers,
-  because flat timing at the chip level reads hold inside a block a few ps worse than the block
-  alone, and to 5 ps on input ports, whose minimum budget of 0 ps is the chip's bound. Run 48 ran it
-  on run 46's detailed route through a whole sign-off: SIGNOFF PASS with setup +10.1 ps, hold +5.0
-  ps on input ports and +10.4 ps between registers at FF (run record Twelfth full pass). Run 49,
-  the first whole `make signoff` for release 1.2, stopped when the tool crashed in the second ECO
-  round's setup repair; the ECO now removes the wires before repair, which avoids it (run record
-  Thirteenth full pass). Release 1.2 needs a whole `make signoff` of that commit.
-- The macros' clock leads the flop mean by 50.1 ps at SS but only 36.5 ps at FF. The clock check
-  reads "about 50 ps" as 40 to 60 ps at each corner and, since it judges the lead, fails at FF, so
-  `make signoff` of the current commit ends with that own check missed. The lead is buffer delay
+- Margins are small. Setup at SS is +10.1 ps and hold +5.0 ps (an input port at FF, whose repair
+  margin is 5 ps; between registers the ECO repairs to 10 ps, because flat timing at the chip level
+  reads hold inside a block a few ps worse than the block alone). Core insertion is 345.3 ps against
+  350 ps and flop skew 74.5 ps against 80 ps at SS. The ECO's clock leaf pass moves no leaf past the
+  latest flop less 5 ps, so it leaves the insertion as the tree stage built it.
+- The ECO removes every wire before repair, since the tool's setup repair crashed on a routed block
+  in run 49 (run record Thirteenth full pass). Run 50 took the other global route path and finished
+  with the same moves as before; whether run 49's path now finishes was not run.
+- The macros' clock leads the flop mean by 50.2 ps at SS but only 36.7 ps at FF (run 50). The clock
+  check reads "about 50 ps" as 40 to 60 ps at each corner and fails at FF, so `make signoff` ends
+  with that own check missed. The lead is buffer delay
   that shrinks with the tree at FF, and a larger lead at SS would take most of the 12.6 ps of setup
   left on the worst path into an SRAM. A tree aimed 7 ps earlier moved the macros only 3.4 ps at SS
   and 2.0 ps at FF (run record Macro clock lead).
 - CI takes about 30 minutes (30 min 27 s on an idle machine at e171e06) against an aim of 20.
   Timing-driven global placement alone takes 18 to 20 minutes, at four threads or eight.
 - Global route takes one of two paths in its second repair round from the same placement and tree:
-  runs 40 and 46 took one, runs 44 and 49 the other, and a repeat of run 49's stage on its machine
+  runs 40, 46 and 50 took one, runs 44 and 49 the other, and a repeat of run 49's stage on its machine
   matched it line for line, so the stage repeats on one machine. What differs between those
   sessions was not found (run record Thirteenth full pass).
 - Paths through the SRAMs are estimates, since the macros have typical-only timing views.
